@@ -1,0 +1,360 @@
+Interface
+=========
+
+The block has three AXI4-Stream interfaces on ``clk``, a register port on its
+own clock, a test access port, and scan ports. Every input is sampled and
+every output launched on the rising edge of its clock, except TDO, which
+changes on the falling edge of TCK.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 160 MHz
+   * - rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - cur_tvalid
+     - in
+     - 1
+     - clk
+     - current stream valid
+   * - cur_tready
+     - out
+     - 1
+     - clk
+     - current stream ready
+   * - cur_tdata
+     - in
+     - 64
+     - clk
+     - two current pixels, pixel 2m in 31:0
+   * - cur_tlast
+     - in
+     - 1
+     - clk
+     - last beat of a current A-line (beat 255)
+   * - ref_tvalid
+     - in
+     - 1
+     - clk
+     - reference stream valid
+   * - ref_tready
+     - out
+     - 1
+     - clk
+     - reference stream ready
+   * - ref_tdata
+     - in
+     - 64
+     - clk
+     - two reference pixels, pixel 2m in 31:0
+   * - ref_tlast
+     - in
+     - 1
+     - clk
+     - last beat of a reference A-line (beat 255)
+   * - out_tvalid
+     - out
+     - 1
+     - clk
+     - output stream valid
+   * - out_tready
+     - in
+     - 1
+     - clk
+     - output stream ready
+   * - out_tdata
+     - out
+     - 64
+     - clk
+     - corrected current pixel in 63:32, shifted reference pixel in 31:0
+   * - out_tuser
+     - out
+     - 32
+     - clk
+     - the pair's record, on every beat
+   * - out_tlast
+     - out
+     - 1
+     - clk
+     - beat 511 of a pair
+   * - reg_clk
+     - in
+     - 1
+     -
+     - register clock, 25 MHz
+   * - reg_rst_n
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - reg_req
+     - in
+     - 1
+     - reg_clk
+     - request
+   * - reg_write
+     - in
+     - 1
+     - reg_clk
+     - 1 for a write, 0 for a read
+   * - reg_addr
+     - in
+     - 6
+     - reg_clk
+     - word address
+   * - reg_wdata
+     - in
+     - 32
+     - reg_clk
+     - write data
+   * - reg_ack
+     - out
+     - 1
+     - reg_clk
+     - acknowledge
+   * - reg_rdata
+     - out
+     - 32
+     - reg_clk
+     - read data, valid while reg_ack is high
+   * - tck
+     - in
+     - 1
+     -
+     - test clock, 20 MHz
+   * - tms
+     - in
+     - 1
+     - tck
+     - test mode select
+   * - tdi
+     - in
+     - 1
+     - tck
+     - test data in
+   * - tdo
+     - out
+     - 1
+     - tck (falling)
+     - test data out
+   * - trst_n
+     - in
+     - 1
+     - async
+     - test reset, active low
+   * - scan_en
+     - in
+     - 1
+     - clk
+     - scan shift enable
+   * - test_mode
+     - in
+     - 1
+     - static
+     - scan test mode
+   * - scan_in
+     - in
+     - 16
+     - clk
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 16
+     - clk
+     - scan chain outputs
+
+In functional mode scan_en and test_mode are held low. Before scan insertion
+scan_out is driven low.
+
+Streams
+-------
+
+A beat transfers on a rising edge of clk where TVALID and TREADY are both
+high. The block follows AXI4-Stream: it never waits for TREADY before raising
+out_tvalid, and holds out_tdata, out_tuser and out_tlast stable while
+out_tvalid is high and out_tready low. Every stream port has a register or a
+registered skid buffer directly behind it, so TREADY is a register output.
+
+A pair is admitted when a slot is free, the histograms are clear and no BIST
+is pending. Both input streams of a pair are written into the same slot. A
+stream that has delivered 256 beats holds TREADY low until the other stream
+has delivered its 256 and a new slot is open. The order in which the two
+streams deliver their beats is free.
+
+The framing rule is given in the specification: 256 beats make an A-line,
+whatever TLAST says. A TLAST error sets the pair's framing flag and a sticky
+bit in ERROR.
+
+Output pairs leave in the order in which they were admitted. With out_tready
+always high and the units idle, the first output beat of a pair follows its
+last input beat by at most 1,450 + 256 (P - 3) cycles, where P = ceil(24 /
+LANES).
+
+Register port
+-------------
+
+The register port is a four-phase handshake on reg_clk:
+
+1. The master drives reg_addr, reg_write and reg_wdata, and then raises
+   reg_req. It holds all four until reg_ack rises.
+2. The block performs the access on ``clk`` and raises reg_ack. reg_rdata is
+   valid from the edge on which reg_ack rises until reg_ack falls.
+3. The master lowers reg_req.
+4. The block lowers reg_ack. The master may raise reg_req again only after
+   it has seen reg_ack low.
+
+A transfer takes about three reg_clk periods and three clk periods each way.
+A write takes effect in the ``clk`` domain before reg_ack rises. A read
+returns the value at one ``clk`` edge between the rise of reg_req and the
+rise of reg_ack.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - CONTROL
+     - read, write
+     - 0x00000003
+     - 1:0 mode (0 bypass, 1 shift only, 2 phase only, 3 full)
+   * - 0x01
+     - WINDOW
+     - read, write
+     - 0x01FF0000
+     - 8:0 first pixel, 24:16 last pixel
+   * - 0x02
+     - STATUS
+     - read
+     - 0x00000000
+     - 0 a pair is in flight, 1 BIST pending or running, 2 BIST done,
+       3 BIST failed on some macro, 4 streams open to a new pair
+   * - 0x03
+     - ERROR
+     - read, write 1 to clear
+     - 0x00000000
+     - 0 current framing error, 1 reference framing error
+   * - 0x04
+     - PAIR_COUNT
+     - read
+     - 0x00000000
+     - pairs whose last output beat has been sent, modulo 2^32
+   * - 0x05
+     - LAST_RECORD
+     - read
+     - 0x00000000
+     - record of the last pair whose last output beat has been sent
+   * - 0x06
+     - BIST_RESULT
+     - read
+     - 0x00000000
+     - 15:0 fail bit of each macro, 16 done
+   * - 0x07
+     - VERSION
+     - read
+     - 0x424D0100
+     - fixed version word
+
+Bits that a register does not list read 0 and ignore writes. Addresses 0x08
+to 0x3F read 0 and ignore writes. A write to a read-only register is ignored.
+
+BIST_RESULT bit 4s + b is slot s (0 to 2) with b: 0 current even, 1 current
+odd, 2 reference even, 3 reference odd. Bit 12 + 2h + b is histogram h (0 or
+1), bank b (0 even, 1 odd).
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - CONTROL or WINDOW written while pairs are in flight
+     - Each pair uses the mode and window that the registers held when its
+       slot entered the correlate role. A pair that enters after reg_ack rose
+       uses the new value, one that entered before reg_req rose the old one,
+       and one in between either. Every later pair of a pair that took the
+       new value takes it too. The record's mode field shows the mode taken.
+   * - ERROR cleared in the cycle that a framing error is found
+     - The new error wins: the bit stays set.
+   * - PAIR_COUNT or LAST_RECORD read as a pair ends
+     - Both change on the edge where the last output beat transfers. A read
+       returns the values before or after that edge, never a mix, because
+       both are read on one edge.
+   * - Two pixels of one bank that address the same histogram bin within
+       three cycles
+     - Each sees the sum of all earlier pixels of that bin. The result
+       equals the sum taken in pixel order.
+   * - A register request during rst_n
+     - It is not acknowledged until rst_n has been released. It is then
+       carried out against the reset values.
+   * - A BIST start while pairs are in flight, or while only one stream has
+       begun a pair
+     - The pair that has begun is filled in full, every pair in flight is
+       sent in full, and then the BIST runs. The streams reopen once the
+       histograms have been cleared after it.
+   * - One stream far ahead of the other
+     - The stream that is ahead stalls after 256 beats of the open pair.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures 0b0001 in Capture-IR. trst_n resets the controller to
+Test-Logic-Reset asynchronously, and its release is not synchronized, so the
+first TCK edge after trst_n rises is already seen. TDO changes on the falling
+edge of TCK and is 0 outside the Shift-IR and Shift-DR states.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Data register
+   * - 0b0000
+     - EXTEST
+     - bypass (1 bit)
+   * - 0b0001
+     - IDCODE
+     - identification (32 bits), the default after reset
+   * - 0b0010
+     - SAMPLE/PRELOAD
+     - bypass (1 bit)
+   * - 0b1000
+     - BIST_START
+     - bypass (1 bit); entering Run-Test/Idle with this instruction requests
+       a BIST run
+   * - 0b1001
+     - BIST_STATUS
+     - status (18 bits): 15:0 fail bits, 16 done, 17 running
+   * - 0b1111
+     - BYPASS
+     - bypass (1 bit)
+
+Other codes select the bypass register. The block has no board-level pins, so
+EXTEST and SAMPLE/PRELOAD select the bypass register and the chip's boundary
+register is left to the pad ring.
+
+The identification register reads 0x1B3E1001: version 0x1 in 31:28, part
+number 0xB3E1 in 27:12, manufacturer field 0 in 11:1, and 1 in bit 0. The
+manufacturer field is set at chip integration through the ``IDCODE``
+parameter of ``bmr``.

@@ -1,0 +1,554 @@
+Bulk-motion registration block
+==============================
+
+The block aligns each A-line of a repeated B-scan to the same A-line of the
+previous repeat, ahead of the angiography stage of an OCT angiography
+processor. It takes a current A-line from the FFT engine and a reference
+A-line from the frame-store controller, measures the axial shift between them
+by cross-correlation, measures the residual bulk phase with a
+magnitude-weighted phase histogram, and sends the corrected current pixels
+with the shifted reference pixels to the angiography stage.
+
+The block is one flat level named ``bmr`` in IHP SG13G2. It runs at 160 MHz
+(6.25 ns) at the slow corner (1.08 V, 125 C), with about 110,000 cells and 16
+SRAM macros.
+
+Data flow
+---------
+
+A pair is one current A-line and one reference A-line of 512 complex pixels
+each. A pixel is 32 bits, with I in bits 15:0 and Q in bits 31:16, both two's
+complement. Both input streams carry two pixels a beat, so an A-line is 256
+beats, with pixel 2m in bits 31:0 and pixel 2m+1 in bits 63:32 of beat m.
+
+Three buffer slots hold three pairs. Each slot has four single-port
+256 x 32 SRAMs: current even, current odd, reference even and reference odd.
+Word m of the even SRAM holds pixel 2m and word m of the odd SRAM holds pixel
+2m+1. A slot passes through four roles in turn, and each role has its own
+unit, so up to three pairs are in flight.
+
+.. list-table:: Roles
+   :header-rows: 1
+
+   * - Role
+     - Units
+     - Work
+     - Budget (cycles)
+   * - fill
+     - ``ingest``
+     - writes both streams into the slot, one beat a cycle each
+     - 256
+   * - correlate
+     - ``lag_array``, ``peak_pick``
+     - LANES lag lanes correlate 24 lags in P = ceil(24/LANES) passes, then the
+       peak picker fits a parabola
+     - 256 P + 60
+   * - histogram
+     - ``shift_apply``, ``phase_hist``
+     - interpolates the reference, fills one of two phase histograms, then
+       finds the peak bin
+     - 420
+   * - output
+     - ``phase_correct``, ``egress``
+     - re-reads the slot, interpolates and rotates, and sends 512 beats
+     - 530
+
+The sequencer (``slot_ctrl``) hands each role the oldest slot that is ready for
+it. With three slots and four roles one role is always idle, so the pair
+interval is the larger of the longest role and a third of a slot's life
+(fill + correlate + histogram + output).
+
+.. list-table:: Pair interval and latency
+   :header-rows: 1
+
+   * - LANES
+     - Passes
+     - Correlate
+     - Slot life / 3
+     - Pair interval
+     - Allowed interval
+     - Latency
+     - Allowed latency
+   * - 4
+     - 6
+     - 1,596
+     - 934
+     - 1,596
+     - 1,936
+     - 2,033
+     - 2,218
+   * - 5
+     - 5
+     - 1,340
+     - 849
+     - 1,340
+     - 1,680
+     - 1,777
+     - 1,962
+   * - 6
+     - 4
+     - 1,084
+     - 763
+     - 1,084
+     - 1,424
+     - 1,521
+     - 1,706
+   * - 8
+     - 3
+     - 828
+     - 678
+     - 828
+     - 1,168
+     - 1,265
+     - 1,450
+   * - 12
+     - 2
+     - 572
+     - 593
+     - 593
+     - 912
+     - 1,009
+     - 1,194
+
+The allowed interval is 256 P + 400 cycles and the allowed latency is
+1,450 + 256 (P - 3) cycles. Latency is counted from the last input beat of a
+pair to its first output beat with the units idle, and is the correlate and
+histogram roles plus about 17 cycles of output pipeline. Slot life uses the
+role budgets above, so the figures are upper bounds. The 100 kHz source gives
+a pair every 1,600 cycles, and 4 lanes run the source at 80 kHz.
+
+The histogram role of one pair runs while the previous pair is in the output
+role, which is why there are two histograms. Pair j uses histogram j mod 2,
+counted from the last core reset or BIST run.
+
+Numerics
+--------
+
+The arithmetic below is exact. The reference model and the RTL implement it
+bit for bit. ``>>>`` is an arithmetic (flooring) right shift, ``>>`` a logical
+one, and every intermediate value is wide enough not to wrap unless a width is
+given.
+
+Correlation
+~~~~~~~~~~~
+
+The correlation uses 12-bit pixels: ci = I >>> 4, cq = Q >>> 4 of each 16-bit
+component. The window is the programmed range of pixel indices
+[first, last]. An empty window (first > last) selects no pixel. For each lag k
+from -12 to +11:
+
+.. code-block:: text
+
+   C[k] = sum over n in window of cur12[n] * conj(ref12[n + k])
+   re term = ci*ri + cq*rq
+   im term = cq*ri - ci*rq
+
+with ref12[m] = 0 for m outside 0 to 511. A term is at most 2^23 in size, so
+the 34-bit signed accumulators of a lane (real and imaginary) never wrap.
+
+The magnitude of each lag is the alpha-max-plus-beta-min estimate
+M[k] = max(|re|, |im|) + (min(|re|, |im|) >> 2), an unsigned 34-bit value.
+
+Peak pick
+~~~~~~~~~
+
+The peak lag k* is the lag with the largest M. Ties go to the lowest lag.
+The shift is a signed value in units of 1/64 pixel:
+
+- If every M is zero, the shift is 0 and the record's no-peak flag is set.
+- If k* is -12 or +11, the shift is 64 k* and the record's edge flag is set.
+- Otherwise, with Mm = M[k*-1], Mp = M[k*+1], num = Mp - Mm and
+  den = 2 M[k*] - Mm - Mp (never negative), the shift is
+  64 k* + sign(num) * floor(32 |num| / den), and 64 k* when den is 0.
+  The quotient lies between 0 and 32, because |num| <= den.
+
+The shift therefore lies between -800 and +736 and is carried as a 12-bit
+two's complement field.
+
+Applied shift and mode
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mode is two bits: bit 0 applies the shift and bit 1 applies the phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Name
+     - Applied shift s
+     - Rotation
+   * - 0
+     - bypass
+     - 0
+     - none
+   * - 1
+     - shift only
+     - measured shift
+     - none
+   * - 2
+     - phase only
+     - 0
+     - by the peak bin
+   * - 3
+     - full
+     - measured shift
+     - by the peak bin
+
+Every role runs in every mode, so a pair takes the same time whatever its
+mode and its histogram is always filled and its peak always found. The
+record always carries the measured shift and the peak bin.
+
+Interpolation
+~~~~~~~~~~~~~
+
+With the applied shift s, k = s >>> 6 and f = s & 63. Each component of the
+shifted reference pixel n is
+
+.. code-block:: text
+
+   ref'[n] = (ref[n+k] * (64 - f) + ref[n+k+1] * f + 32) >>> 6
+
+with ref[m] = 0 for m outside 0 to 511. The result is a convex combination of
+16-bit values, so it fits 16 bits. With s = 0 it equals ref[n] exactly.
+``shift_apply`` and ``phase_correct`` both use this formula, through one module
+(``interpolate``).
+
+Conjugate product and CORDIC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each pixel n in the window, with cur12 and ref'12 truncated as in the
+correlation (component >>> 4):
+
+.. code-block:: text
+
+   x0 = ci*ri + cq*rq        (25-bit signed)
+   y0 = cq*ri - ci*rq
+
+A CORDIC in vectoring mode, with 27-bit signed x and y and a 16-bit angle z
+(65,536 units a turn), then gives the phase and magnitude:
+
+.. code-block:: text
+
+   if x0 < 0:  x = -x0, y = -y0, z = 32768
+   else:       x =  x0, y =  y0, z = 0
+   for i in 0 .. 13:
+       if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+       else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+   z = z mod 65536
+   bin = z >> 8                        (bits 15:8)
+   mag = min(x >> 1, 2^23 - 1)         (23 bits)
+
+A[i] = round(atan(2^-i) x 65536 / 2 pi) for i = 0 to 13:
+8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1.
+The updates in one iteration use the x and y of the previous one. Bin P
+covers phases from 2 pi P / 256 to 2 pi (P + 1) / 256.
+
+Histogram and peak search
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each histogram has 256 bins in two banks of 32-bit words. Pixel n adds its
+magnitude to bin ``bin[n]`` of the even bank when n is even and of the odd
+bank when n is odd. A bank holds at most 256 x (2^23 - 1) and the sum of both
+banks of one bin at most 512 x (2^23 - 1), so neither wraps at 32 bits. The
+peak bin P is the bin with the largest sum of both banks, and ties go to the
+lowest bin. A window that selects no pixel leaves every bin at 0, so P is 0.
+
+Rotation
+~~~~~~~~
+
+The peak phase is the centre of bin P, phi = (2P + 1) pi / 256. With mode bit
+1 set the current pixel is rotated by -phi:
+
+.. code-block:: text
+
+   cur'.I = sat16((ci16*c + cq16*s + 16384) >>> 15)
+   cur'.Q = sat16((cq16*c - ci16*s + 16384) >>> 15)
+
+where ci16 and cq16 are the full 16-bit components, sat16 clamps to -32,768
+to 32,767, and (c, s) are cos phi and sin phi scaled by 32,768. They come from
+a 64-entry table T[r] = round(cos((2r + 1) pi / 256) x 32768), with P = 64q + r:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - c
+     - s
+   * - 0
+     - T[r]
+     - T[63-r]
+   * - 1
+     - -T[63-r]
+     - T[r]
+   * - 2
+     - -T[r]
+     - -T[63-r]
+   * - 3
+     - T[63-r]
+     - -T[r]
+
+T runs from 32,766 (r = 0) to 402 (r = 63). With mode bit 1 clear the current
+pixel passes unchanged.
+
+Output
+~~~~~~
+
+Output beat n (0 to 511) carries pixel n of the pair: cur'[n] in bits 63:32
+(I in 47:32, Q in 63:48) and ref'[n] in bits 31:0 (I in 15:0, Q in 31:16).
+TLAST is set on beat 511. TUSER carries the pair's record on every beat.
+
+.. list-table:: Record (TUSER and the LAST_RECORD register)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - shift
+     - measured shift, two's complement, 1/64 pixel
+   * - 19:12
+     - bin
+     - peak phase bin P
+   * - 21:20
+     - mode
+     - the mode that the pair took
+   * - 22
+     - edge
+     - peak lag at -12 or +11, no parabola fit
+   * - 23
+     - no_peak
+     - every lag magnitude was zero
+   * - 24
+     - framing
+     - a TLAST error on either input A-line of this pair
+   * - 31:25
+     - sequence
+     - pairs admitted since the last core reset, modulo 128, starting at 0
+
+Stream framing
+--------------
+
+An input A-line is exactly 256 beats, counted from the first beat that its
+stream delivers into a slot. TLAST is expected on beat 255. A beat with TLAST
+set before beat 255, or beat 255 without TLAST, sets the pair's framing flag
+and the stream's sticky bit in the ERROR register. The beat count alone ends
+the A-line, so an early, late or missing TLAST never changes which beats form
+a pair. TLAST alone cannot show which A-line a beat belongs to, so recovery
+from lost beats is by core reset, after which both sources restart at beat 0
+of the same pair.
+
+A stream that has delivered its 256 beats holds TREADY low until the other
+stream has finished the same pair and a new fill slot is open. So one stream
+can run at most one A-line ahead of the other.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - current buffer
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 6
+     - 416.64 x 118.78
+     - 3 slots x even, odd
+   * - reference buffer
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 6
+     - 416.64 x 118.78
+     - 3 slots x even, odd
+   * - histogram
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4
+     - 702.83 x 136.97
+     - 2 histograms x even, odd bank
+
+Every macro sits behind a wrapper (``sram_sp``, ``sram_tp``) that ties DLY
+high and the bit masks to all ones, selects nothing itself, and holds the
+register that captures read data. DOUT goes straight to the D pin of that
+register. A read presented in cycle c is in the wrapper's register in cycle
+c + 2. The slot memory (``slot_mem``) selects each slot's macros for the role
+that the slot is in and registers the read data once more, so a role sees its
+data in cycle c + 3.
+
+Read data comes 5.20 ns (single-port) and 5.33 ns (two-port) after the clock
+at the slow corner. With the 5% derate, a scan flop's setup of about 0.29 ns
+and 190 ps of uncertainty, about 0.3 ns and 0.17 ns are left in the period,
+which leaves no room for logic between DOUT and its register.
+
+In the histogram banks, port A reads a bin and port B writes it back. A read
+presented in cycle c returns in cycle c + 2, the sum is registered in cycle
+c + 3 and its write is presented in cycle c + 3. A pixel of the same bank that
+addresses the same bin within that distance takes the forwarded sum and never
+the macro's read data, because the macro gives undefined data when one port
+reads an address that the other writes in the same cycle. The add and its
+forwarding multiplexer fit one cycle.
+
+A histogram is cleared through port B during the histogram role of the next
+pair, which fills the other histogram, whatever the modes of the two pairs.
+After a core reset and after a BIST run both histograms are cleared before
+either stream is accepted, because SRAM contents survive both.
+
+Registers
+---------
+
+The register port and its map are given in the interface description. The
+registers live in the ``clk`` domain. When a slot enters the correlate role
+it takes a copy of the mode and window, and every later role and the record
+of that pair read the slot's copy.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Reset
+     - Logic
+   * - clk
+     - clk
+     - 6.25 ns (40 ns in capture and shift)
+     - rst_n
+     - data path, sequencer, registers, BIST
+   * - reg_clk
+     - reg_clk
+     - 40 ns
+     - reg_rst_n
+     - register port handshake
+   * - tck
+     - tck
+     - 50 ns
+     - trst_n
+     - test access port
+
+The three clocks are asynchronous to each other. Crossings are the register
+handshake (request and acknowledge through two-flop synchronizers, with
+address, data and read data held stable and qualified by them) and the BIST
+request, acknowledge and status between ``tck`` and ``clk``.
+
+rst_n and reg_rst_n are asserted asynchronously and released through a
+two-flop synchronizer in their own domain. In test_mode the synchronizer is
+bypassed and rst_n drives the resets directly. trst_n acts on the TAP
+directly, on assertion and release.
+
+.. list-table:: Resets applied alone
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - rst_n
+     - 200 ns (32 clk periods)
+     - Every slot is emptied and every pair in flight is dropped. An output
+       A-line in progress ends at once without TLAST. The registers return
+       to their reset values and the sequence count to 0. A pending or
+       running BIST is abandoned and its result cleared. cur_tready,
+       ref_tready and out_tvalid are low from assertion until both histograms
+       have been cleared, 270 cycles or less after release. A register
+       request is not acknowledged during the reset. One that was in progress
+       is carried out again after release if reg_req is still high, which is
+       harmless because a write of the same value has the same effect.
+       Both sources must restart at beat 0 of the same pair.
+   * - reg_rst_n
+     - 160 ns (4 reg_clk periods)
+     - reg_ack falls and reg_rdata returns to 0. The ``clk`` side finishes a
+       transfer in progress and waits for reg_req to fall, which the master
+       must do in its own reset.
+   * - trst_n
+     - 50 ns (1 tck period)
+     - The TAP enters Test-Logic-Reset with IDCODE selected. A BIST run that
+       was started continues, and its result stays in the BIST_RESULT
+       register.
+
+The minimum lengths cover the synchronizers that each reset must clear: 200 ns
+is two reg_clk and two tck periods with margin, so both other domains have
+seen the ``clk`` side's acknowledges fall, and 160 ns is the two-flop
+release synchronizer of reg_clk with margin.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - clk
+     - Purpose
+   * - func
+     - 0
+     - 0
+     - 6.25 ns
+     - operation
+   * - capture
+     - 0
+     - 1
+     - 40 ns
+     - scan capture, resets driven from rst_n
+   * - shift
+     - 1
+     - 1
+     - 40 ns
+     - scan shift at 25 MHz
+   * - bist
+     - 0
+     - 0
+     - 6.25 ns
+     - memory BIST at speed
+
+Test
+----
+
+Every flop of the ``clk`` and ``reg_clk`` domains is a scan flop, in 16 chains
+that never mix clocks. The TAP stays out of the chains. No chain ends on the
+first stage of a synchronizer. The SRAM read registers take their capture
+value through their scan input in test_mode, so that no unknown from a macro
+reaches a chain. Clock gates are sg13g2_slgcp_1 behind the ``clock_gate``
+wrapper, with the test enable on scan_en, so they are open during shift and
+follow their functional enable in capture.
+
+The BIST engine (``mbist``) runs March C- on all 16 macros through their BIST
+pins at the core clock:
+
+.. code-block:: text
+
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+with 0 and 1 meaning all-zero and all-one words. The single-port macros and
+port A of the two-port macros run together, then port B of the two-port
+macros. A macro fails if any read differs from the expected word. ``mbist``
+holds MEN and BIST_MEN low for one cycle on either side of every change of
+BIST_EN.
+
+A BIST start is requested through the TAP. Once it is pending, no new pair
+is admitted: a pair whose first beat has been accepted on either stream is
+filled in full, and every pair in flight finishes, including its output.
+Then ``mbist`` runs, both histograms are cleared, every slot is marked empty,
+and the streams open again. The start request is held on the ``tck`` side
+until the ``clk`` side acknowledges it, so a core reset does not lose a
+request made during it.
+
+Power
+-----
+
+At least 90% of the flops sit behind clock gates. Each unit has a coarse gate
+next to the clock root of its region, whose enable ``slot_ctrl`` computes a
+cycle ahead and registers beside the gate. Synthesis infers finer gates below.
+With no pair in flight only the sequencer, the stream handshakes, the register
+port and the synchronizers are clocked, and no SRAM has MEN high.
+
+Sizing
+------
+
+LANES is a package parameter, one of 4, 5, 6, 8 and 12. At other counts the
+extra lanes add cells and no throughput. It is planned at 8 and set after the
+first synthesis to the count that comes nearest 110,000 cells.
