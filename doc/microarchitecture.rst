@@ -219,7 +219,7 @@ Unit ports
      - out
      - 1
      - from ``peak_pick``
-   * - shift, edge, no_peak
+   * - shift, lag_edge, no_peak
      - out
      - 12, 1, 1
      - from ``peak_pick``, as in the record
