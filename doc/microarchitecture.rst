@@ -327,10 +327,11 @@ its ``use`` bit clear.
      - in
      - 1
      - from ``slot_ctrl``: no pair in flight, run now
-   * - running, done, fail
+   * - running, done, fail, failed
      - out
-     - 1, 1, 16
-     - result, held until the next request or rst_n
+     - 1, 1, 16, 1
+     - result, held until the next request or rst_n; failed is set when
+       any fail bit is
    * - sp_bist_*, tpa_bist_*, tpb_bist_*
      - out
      -
