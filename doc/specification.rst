@@ -155,15 +155,17 @@ Peak pick
 The peak lag k* is the lag with the largest M. Ties go to the lowest lag.
 The shift is a signed value in units of 1/64 pixel:
 
-- If every M is zero, the shift is 0 and the record's no-peak flag is set.
-- If k* is -12 or +11, the shift is 64 k* and the record's edge flag is set.
+- If every M is zero, the shift is 0 and the record's no-peak flag is set,
+  and the edge flag is clear.
+- Otherwise, if k* is -12 or +11, the shift is 64 k* and the record's edge flag is set.
 - Otherwise, with Mm = M[k*-1], Mp = M[k*+1], num = Mp - Mm and
   den = 2 M[k*] - Mm - Mp (never negative), the shift is
   64 k* + sign(num) * floor(32 |num| / den), and 64 k* when den is 0.
   The quotient lies between 0 and 32, because |num| <= den.
 
-The shift therefore lies between -800 and +736 and is carried as a 12-bit
-two's complement field.
+Because ties go to the lower lag, den is at least 1 for an interior peak and
+the quotient never reaches -32. The shift therefore lies between -768 and
++704 and is carried as a 12-bit two's complement field.
 
 Applied shift and mode
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -246,7 +248,7 @@ covers phases from 2 pi P / 256 to 2 pi (P + 1) / 256.
 Histogram and peak search
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each histogram has 256 bins in two banks of 32-bit words. Pixel n adds its
+Each histogram has 256 bins in two banks of unsigned 32-bit words. Pixel n adds its
 magnitude to bin ``bin[n]`` of the even bank when n is even and of the odd
 bank when n is odd. A bank holds at most 256 x (2^23 - 1) and the sum of both
 banks of one bin at most 512 x (2^23 - 1), so neither wraps at 32 bits. The
