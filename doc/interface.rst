@@ -297,9 +297,9 @@ Concurrent requests
    * - ERROR cleared in the cycle that a framing error is found
      - The new error wins: the bit stays set.
    * - PAIR_COUNT or LAST_RECORD read as a pair ends
-     - Both change on the edge where the last output beat transfers. A read
-       returns the values before or after that edge, never a mix, because
-       both are read on one edge.
+     - Both change together on the clock edge after the one where the last
+       output beat transfers. A read returns the values before or after that
+       edge, never a mix, because both are read on one edge.
    * - Two pixels of one bank that address the same histogram bin within
        three cycles
      - Each sees the sum of all earlier pixels of that bin. The result
