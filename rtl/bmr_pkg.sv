@@ -1,7 +1,7 @@
 package bmr_pkg;
 
   // lag lanes: one of 4, 5, 6, 8, 12
-  localparam int LANES = 8;
+  localparam int LANES = 12;
   localparam int LAGS = 24;
   localparam int LAG_MIN = -12;
   localparam int LANE_PASSES = (LAGS + LANES - 1) / LANES;
