@@ -1,0 +1,21 @@
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+POPPY ?= poppy
+THREADS ?= 4
+
+# synthesis into folder $(1)
+synthesize = SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	$(GATESYN) tools/synth.tcl 2>&1 | tee $(1)/synth.log
+
+# stages of the layout flow, with the router in place of OpenROAD
+layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(LAYOUT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) $(1)
+
+# DEF of database $(1) as $(2)
+write_def = DATABASE=$(1) DEF_FILE=$(2) $(LAYPNR) -exit flow/write_def.tcl
+
+# placed timing and area, from the DEF $(1) into folder $(2)
+place_report = PLACE_DEF=$(1) REPORT_DIR=$(2) $(LAYPNR) -threads $(THREADS) -exit flow/place_report.tcl 2>&1 | tee $(2)/place_report.log
+
+# simulation of the testbench; $(1) names its test
+simulate = $(POPPY) sim -f tb/sim.f --top bmr_tb +test=$(1) +seed=$(SEED)
