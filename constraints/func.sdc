@@ -1,0 +1,10 @@
+set clk_period 6.25
+source constraints/clocks.sdc
+
+# operation: scan shift off
+set_case_analysis 0 [get_ports scan_en]
+# operation: scan test off, resets through their synchronizers
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/interface.sdc
+source constraints/crossings.sdc

@@ -1,0 +1,40 @@
+LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(LAYOUT_DIR)/..)
+
+export DESIGN_NAME = bmr
+export DESIGN_NICKNAME = bmr
+export PLATFORM = ihp-sg13g2
+
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# SRAMs, with both corners that the flow repairs at
+SRAM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_KIT)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_KIT)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_KIT)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_KIT)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# floorplan
+export FLOOR_WIDTH = 3060
+export DIE_AREA := $(shell tclsh $(LAYOUT_DIR)/outline.tcl $(FLOOR_WIDTH) die)
+export CORE_AREA := $(shell tclsh $(LAYOUT_DIR)/outline.tcl $(FLOOR_WIDTH) core)
+export MAKE_TRACKS = $(LAYOUT_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(LAYOUT_DIR)/routing.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
+export TAPCELL_TCL = $(LAYOUT_DIR)/rows.tcl
+export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
+export MACRO_PLACE_HALO = 10 6
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(LAYOUT_DIR)/pins.tcl
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/place_repair.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,8 @@
+# setup repair on placed wires, then legal again
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
