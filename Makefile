@@ -17,7 +17,7 @@ PLACE_SCRIPTS := $(addprefix flow/,scan_stitch.tcl pins.tcl place_repair.tcl)
 TEST ?= regs
 SEED ?= 1
 
-.PHONY: synth floorplan place sim bench FORCE
+.PHONY: synth floorplan place sim bench ci model-check bench-check early floorplan-check equivalence slack-check FORCE
 .DELETE_ON_ERROR:
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.def
@@ -74,3 +74,29 @@ sim:
 bench:
 	@test -f tb/sim.f || { echo "tb/sim.f is missing"; exit 1; }
 	$(call simulate,workload)
+
+# placed netlist, with scan, for the equivalence check
+$(BUILD)/place.v: $(BUILD)/place.def
+	$(call write_netlist,$(RESULTS)/3_place.odb,$@)
+
+# checks that CI runs on every landing
+ci: model-check bench-check place early floorplan-check equivalence slack-check
+
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+bench-check:
+	signoff run signoff/bmr.toml --only lock,design,bench,mutants --out build/signoff/ci
+
+early: $(BUILD)/place.def
+	signoff run signoff/bmr.toml --early $(BUILD)/place.def
+
+floorplan-check: $(BUILD)/place.def
+	FLOORPLAN_DEF=$(BUILD)/place.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+equivalence: $(BUILD)/place.v
+	$(call equivalence,$(BUILD)/place.v,$(BUILD)/hints)
+
+slack-check: $(REPORTS)/setup.rpt
+	scripts/check_slack.sh $(REPORTS)/setup.rpt signoff/pending

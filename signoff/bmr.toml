@@ -43,3 +43,42 @@ reason = "scan flops and chains are inserted in the layout; functional mode hold
 
 [decks]
 extra_rules = false
+
+# port budgets of the project's own, where the specification gives none
+
+# scan ports: 40% of the core clock's period in every mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# test access port at 20 MHz, a fifth of its 50 ns period
+[[timing.port]]
+name = ["tms", "tdi", "tdo"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# the functional budgets hold in the scan modes too
+[[timing.port]]
+name = ["cur_*"]
+modes = ["capture", "shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["ref_*"]
+modes = ["capture", "shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["capture", "shift"]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["capture", "shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
