@@ -19,3 +19,9 @@ place_report = PLACE_DEF=$(1) REPORT_DIR=$(2) $(LAYPNR) -threads $(THREADS) -exi
 
 # simulation of the testbench; $(1) names its test
 simulate = $(POPPY) sim -f tb/sim.f --top bmr_tb +test=$(1) +seed=$(SEED)
+
+# netlist of database $(1) as $(2)
+write_netlist = DATABASE=$(1) NETLIST_FILE=$(2) $(LAYPNR) -exit flow/write_netlist.tcl
+
+# equivalence of netlist $(1) with the RTL, using the synthesis hints in $(2)
+equivalence = EQCHECK_THREADS=$(THREADS) tools/eqcheck_rtl.sh $(1) $(2)
