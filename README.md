@@ -1,0 +1,75 @@
+# bmr: bulk-motion registration block
+
+`bmr` aligns each A-line of a repeated OCT B-scan to the same A-line of the
+previous repeat, ahead of the angiography stage. It correlates the current
+and reference A-lines over 24 lags with 12 lag lanes, fits a parabola to the
+correlation peak, interpolates the reference by the measured shift, finds the
+bulk phase from a magnitude-weighted 256-bin phase histogram and rotates the
+current A-line by it. It is one flat block in IHP SG13G2 with 16 SRAM macros,
+clocked at 160 MHz at the slow corner (1.08 V, 125 C), on an L-shaped outline
+around the FFT engine.
+
+![placed design](runs/placement.png)
+
+The design is **not signed off**. The RTL, its testbench and the layout flow
+through placement are in place; clock tree, routing, GDS and the full
+sign-off run are the next work.
+
+## Targets and results
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Clock, slow corner | 6.25 ns | setup WNS -0.115 ns, TNS -1.25 ns after placement | run p3 (runs/) |
+| Pair interval, inputs always ready | 912 cycles at 2 passes | 632 cycles | bench run workload |
+| Latency, last input to first output beat | 1,194 cycles at 2 passes | 981 cycles | bench run workload |
+| Cells | about 110,000 (ceiling 220,000) | 120,800 at synthesis, 119,640 with the flow's settings | runs/lane_count.rst |
+| Utilization over the L | 62% at RTL freeze | 57.6% after placement | floorplan check |
+| Die (bounding box) | 1.6:1, notch 0.4 W by 0.45 H | 3,060 x 1,912.68 um, 5,852,801 um2 | floorplan check |
+| Coverage, lines and branches | 90% | passed | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 80% of 30 (open), control passed | signoff mutants |
+| Static IR drop | 1.6% at full load | not run yet | |
+| Idle power | under 15% of full load | not run yet | |
+| Half-load power | under 60% of full load | not run yet | |
+| Gated flops | at least 90% | not measured yet | |
+| Hold, both corners | 0 ns | not run yet | |
+
+Figures come from the runs named in the last column, on the commit that adds
+them. runs/ holds the run table and a record of each run that decided
+something.
+
+## Using the repository
+
+The project needs the machine's `signoff` command (the sign-off), the
+simulator, synthesis, the router and the equivalence checker named in
+tools/README.rst, OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2
+PDK in `$PDK_ROOT`.
+
+The test command, which CI runs, is:
+
+    make ci
+
+It checks the locked limits, the design description and every testbench run
+(`signoff run signoff/bmr.toml --only lock,design,bench,mutants`), runs the
+reference model's self-test, synthesizes and places the full design, runs
+`signoff run --early` on the placed DEF, holds the placed design to the
+floorplan and scan targets, proves the synthesized netlist equal to the RTL
+and fails on negative placement slack that signoff/pending does not list.
+
+Other targets: `make synth`, `make floorplan`, `make place`, and
+`make sim TEST=name` for one testbench run in the simulator.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| tb/ | self-checking testbench and its reference package |
+| model/ | bit-exact reference model and the vector generator |
+| tests/cases/ | generated vectors and the bad floorplan input |
+| constraints/ | SDC for the modes func, capture, shift and bist |
+| flow/ | floorplan, macro, pin, grid, scan and placement scripts |
+| tools/ | synthesis script, tool commands, tool versions |
+| scripts/ | the project's own checks |
+| signoff/ | sign-off configuration, locked limits, open items |
+| doc/ | specification, interface, microarchitecture, review |
+| runs/ | run table, run records, pictures |
