@@ -73,7 +73,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=halfload",

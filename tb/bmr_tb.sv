@@ -72,7 +72,7 @@ module bmr_tb;
 
   initial begin
     clk_period = 6.25;
-    if ($value$plusargs("period_ns=%f", clk_period)) begin end
+    void'($value$plusargs("period_ns=%f", clk_period));
     cycle = 0;
     clk = 0;
     forever begin
@@ -155,7 +155,7 @@ module bmr_tb;
   int streams_in[HELD];
   int seq_of[HELD];
   int case_of[HELD];
-  longint begin_cycle[HELD], fill_end_cycle[HELD], first_out_cycle[HELD];
+  longint fill_end_cycle[HELD], first_out_cycle[HELD];
   realtime begin_time[HELD], fill_end_time[HELD];
   bit [31:0] record_of[HELD];
 
@@ -276,7 +276,6 @@ module bmr_tb;
         begun[slot] = 1;
         seq_of[slot] = admitted;
         admitted++;
-        begin_cycle[slot] = cycle;
         begin_time[slot] = $realtime;
       end
     end
@@ -574,10 +573,9 @@ module bmr_tb;
     return best;
   endfunction
 
-  // A small reference under a large current makes the phase hang on single steps of the 12-bit reference.
-  // The low four bits of each reference pixel do not reach the correlation, so they are set after the
-  // shift is known to put every interpolated value of one part one step below a multiple of 16 and on a
-  // rounding edge. The pair is kept once a change of the rounding in that part moves the peak bin.
+  // A small reference under a large current makes each bin hang on single steps of the 12-bit reference.
+  // The low four bits of the reference miss the correlation, so they are chosen after the shift is known
+  // to put one part of every interpolated pixel on a rounding edge just below a multiple of 16.
   function automatic void rounding_pair(inout bit [63:0] state, input int part, output line_t cur,
                                         output line_t ref_line);
     int parity = part / 2;
@@ -847,7 +845,6 @@ module bmr_tb;
   int tap_dr_length;
   bit tap_dr_known;
   bit tap_checks;
-  int bist_requests;
   realtime bist_request_time;
 
   function automatic tap_state_t tap_next(tap_state_t state, bit mode);
@@ -910,10 +907,7 @@ module bmr_tb;
         end
         default: ;
       endcase
-      if (tap_state != IDLE && tap_next(tap_state, tms) == IDLE && tap_ir == IR_BIST_START) begin
-        bist_requests++;
-        bist_request_time = $realtime;
-      end
+      if (tap_state != IDLE && tap_next(tap_state, tms) == IDLE && tap_ir == IR_BIST_START) bist_request_time = $realtime;
       tap_state = tap_next(tap_state, tms);
     end
   end
@@ -1142,19 +1136,13 @@ module bmr_tb;
 
   // registers after traffic
   task automatic check_counters(string what);
-    reg_expect(REG_PAIR_COUNT, pairs_sent);
-    reg_expect(REG_LAST_RECORD, last_record);
+    bit [31:0] count, last;
+    reg_read_word(REG_PAIR_COUNT, count);
+    reg_read_word(REG_LAST_RECORD, last);
+    if (count !== pairs_sent || last !== last_record)
+      fail($sformatf("%s: PAIR_COUNT %0d and LAST_RECORD %h, expected %0d and %h", what, count, last, pairs_sent,
+                     last_record));
   endtask
-
-  function automatic settings_t read_back_settings(settings_t base, bit [5:0] addr, bit [31:0] data);
-    settings_t settings = base;
-    if (addr == REG_CONTROL) settings.mode = data[1:0];
-    else begin
-      settings.first = data[8:0];
-      settings.last = data[24:16];
-    end
-    return settings;
-  endfunction
 
   // tests
   task automatic test_workload();
@@ -1208,7 +1196,6 @@ module bmr_tb;
   endtask
 
   task automatic test_idle();
-    longint quiet_since;
     reg_write_word(REG_WINDOW, 32'h01FF_0000);
     cycles(100);
     out_valid_high = 0;
@@ -1369,7 +1356,7 @@ module bmr_tb;
     bit [31:0] full_corner = make_pixel(-32768, -32768);
     bit [31:0] moderate = make_pixel(12000, -5000);
 
-    // one bin for every pixel, at several bin_of, back to back so both histograms alternate
+    // one bin for every pixel, at several bins, back to back so both histograms alternate
     foreach (bin_of[n]) bin_of[n] = 0;
     binned_pair(full_corner, bin_of);
     foreach (bin_of[n]) bin_of[n] = 77;
@@ -1379,7 +1366,7 @@ module bmr_tb;
     foreach (bin_of[n]) bin_of[n] = 128;
     binned_pair(moderate, bin_of);
 
-    // even and odd pixels in different bin_of
+    // even and odd pixels in different bins
     foreach (bin_of[n]) bin_of[n] = n % 2 == 0 ? 30 : 200;
     binned_pair(full_corner, bin_of);
 
@@ -1402,7 +1389,7 @@ module bmr_tb;
     bin_of[pick(RNG_DATA, 0, PIXELS - 1)] = 3;
     binned_pair(full_corner, bin_of);
 
-    // random bin_of from a small set, so hazards at every distance
+    // random bins from a small set, so hazards at every distance
     for (int i = 0; i < 2; i++) begin
       a = pick(RNG_DATA, 0, 255);
       foreach (bin_of[n]) bin_of[n] = (a + 64 * pick(RNG_DATA, 0, 2)) & 255;
@@ -1983,7 +1970,6 @@ module bmr_tb;
     tap_dr = 0;
     tap_dr_length = 1;
     tap_dr_known = 0;
-    bist_requests = 0;
     bist_request_time = 0;
     bist_busy_until = 0;
     bist_running_seen = 0;
