@@ -246,7 +246,9 @@ rise of reg_ack.
      - read
      - 0x00000000
      - 0 a pair is in flight, 1 BIST pending or running, 2 BIST done,
-       3 BIST failed on some macro, 4 streams open to a new pair
+       3 BIST failed on some macro, 4 streams open to a new pair (set once
+       the histograms are cleared after reset, so an idle block reads
+       0x00000010)
    * - 0x03
      - ERROR
      - read, write 1 to clear

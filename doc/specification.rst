@@ -507,6 +507,57 @@ Modes
      - 6.25 ns
      - memory BIST at speed
 
+Floorplan
+---------
+
+The outline is an L: a rectangle of width W and height H = W / 1.6 without
+its northeast notch of 0.4 W by 0.45 H, where the FFT engine sits. The L has
+0.82 W H. The die is that polygon, so the notch has no rows, grid or pins.
+
+W is the larger of two widths. By area, 1.81 mm2 of cells (1.72 mm2 placed
+at 12 lanes, plus about 5% for the clock tree and hold repair) and 0.98 mm2
+of SRAM at 62% need 4.50 mm2 of L, so W = 2.96 mm. The reference row needs
+two groups of three 416.64 um macros, 50 um from each side edge, with a gap
+of about 0.38 mm for the reference pins, so W = 3.06 mm. The row sets W to
+3,060 um, so H is 1,912.68 um, the notch starts at x = 1,836 um and
+y = 1,050.84 um, and the die's bounding box is 5,852,801 um2. These figures
+are replaced at RTL freeze by the measured cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Macro pins face
+   * - south edge
+     - six reference macros in two groups of three, the reference pins and
+       input register in the gap between them
+     - north
+   * - lane band, about 0.5 mm high, full width
+     - the lag lanes and the read registers of both rows
+     -
+   * - current row, at 0.335 H
+     - six current macros in two groups of three about a 0.3 mm gap
+     - south
+   * - north strip, up to the notch
+     - shift_apply, phase_correct, egress, slot_ctrl
+     -
+   * - north arm, west part
+     - four histogram macros in two rows against the west edge with
+       phase_hist between them
+     - lower row north, upper row south
+   * - inner corner
+     - the current stream pins, on the notch's west side, and their input
+       register
+     -
+   * - west edge
+     - output stream, register port, TAP, scan, clock and reset pins
+     -
+
+No pin edge faces a channel narrower than 80 um. The grid has Metal1 rails,
+Metal5 straps that cross the macros' Metal4 supply pins, and TopMetal1 and
+TopMetal2 straps. Signals stay at or below Metal5.
+
 Test
 ----
 
