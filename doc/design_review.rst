@@ -40,8 +40,9 @@ First review
      - Rows along the outline face inward, facing rows have their logic
        between them, no pin edge faces a channel under 80 um, and every
        position is computed from the outline.
-     - first global route without overflow (open); the floorplan check of
-       macro orientation, channels and pin sides (open)
+     - the floorplan check of macro orientation, channels and pin sides
+       (passes on run p3); a global route without overflow (open: 128
+       tracks after placement in run p3)
    * - R3
      - One register set switched when the next pair entered correlate. A
        mode write at cycle 1,000 took effect at 1,600, in the middle of the
@@ -81,8 +82,8 @@ First review
      - medium
      - DOUT goes straight to D, the test value enters by the scan input, and
        the macro clock pins are fed about 0.4 ns early on their own branch.
-     - slow-corner timing of every DOUT path by group after placement and
-       after routing (open)
+     - slow-corner timing of every DOUT path by group: +0.194 ns after
+       placement in run p3; after routing (open)
    * - R7
      - trst_n released through a two-flop synchronizer held the TAP in
        Test-Logic-Reset for two TCK edges, so the usual sequence 0, 1, 0, 0
@@ -107,8 +108,8 @@ First review
      - medium
      - The lane band takes the full width, about 1.5 mm2, enough for 12
        lanes.
-     - placement density and global-route congestion of the lane band in
-       runs/ (open)
+     - placement density of the lane band in runs/ (run p3); congestion
+       after the clock tree (open)
 
 Second review
 -------------
