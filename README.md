@@ -25,8 +25,8 @@ sign-off run are the next work.
 | Cells | about 110,000 (ceiling 220,000) | 120,800 at synthesis, 119,640 with the flow's settings | runs/lane_count.rst |
 | Utilization over the L | 62% at RTL freeze | 57.6% after placement | floorplan check |
 | Die (bounding box) | 1.6:1, notch 0.4 W by 0.45 H | 3,060 x 1,912.68 um, 5,852,801 um2 | floorplan check |
-| Coverage, lines and branches | 90% | passed | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 80% of 30 (open), control passed | signoff mutants |
+| Coverage, lines and branches | 90% | lines 100%, branches 99.2% | signoff coverage, 22 December |
+| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83%, open, see signoff/pending), control passed | signoff mutants, 22 December |
 | Static IR drop | 1.6% at full load | not run yet | |
 | Idle power | under 15% of full load | not run yet | |
 | Half-load power | under 60% of full load | not run yet | |
