@@ -26,7 +26,7 @@ sign-off run are the next work.
 | Utilization over the L | 62% at RTL freeze | 57.6% after placement | floorplan check |
 | Die (bounding box) | 1.6:1, notch 0.4 W by 0.45 H | 3,060 x 1,912.68 um, 5,852,801 um2 | floorplan check |
 | Coverage, lines and branches | 90% | lines 100%, branches 99.2% | signoff coverage, 22 December |
-| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83%, open, see signoff/pending), control passed | signoff mutants, 22 December |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (87%), control passed | run m1 (runs/) |
 | Static IR drop | 1.6% at full load | not run yet | |
 | Idle power | under 15% of full load | not run yet | |
 | Half-load power | under 60% of full load | not run yet | |
@@ -49,11 +49,13 @@ The test command, which CI runs, is:
     make ci
 
 It checks the locked limits, the design description and every testbench run
-(`signoff run signoff/bmr.toml --only lock,design,bench,mutants`), runs the
+(`signoff run signoff/bmr.toml -j 4 --only lock,design,bench,mutants`), runs the
 reference model's self-test, synthesizes and places the full design, runs
 `signoff run --early` on the placed DEF, holds the placed design to the
-floorplan and scan targets, proves the synthesized netlist equal to the RTL
-and fails on negative placement slack that signoff/pending does not list.
+floorplan and scan targets, proves the placed netlist equal to the RTL, measures the share of gated
+flops, simulates the reset of the control outputs in four states and a scan
+shift through every chain, and fails on negative placement slack that
+signoff/pending does not list.
 
 Other targets: `make synth`, `make floorplan`, `make place`, and
 `make sim TEST=name` for one testbench run in the simulator.
