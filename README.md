@@ -30,7 +30,7 @@ sign-off run are the next work.
 | Static IR drop | 1.6% at full load | not run yet | |
 | Idle power | under 15% of full load | not run yet | |
 | Half-load power | under 60% of full load | not run yet | |
-| Gated flops | at least 90% | not measured yet | |
+| Gated flops | at least 90% | 99.0% of clk flops (8,533 of 8,619) | gating check on the placed netlist, run p3 |
 | Hold, both corners | 0 ns | not run yet | |
 
 Figures come from the runs named in the last column, on the commit that adds
