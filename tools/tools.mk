@@ -25,3 +25,18 @@ write_netlist = DATABASE=$(1) NETLIST_FILE=$(2) $(LAYPNR) -exit flow/write_netli
 
 # equivalence of netlist $(1) with the RTL, using the synthesis hints in $(2)
 equivalence = EQCHECK_THREADS=$(THREADS) tools/eqcheck_rtl.sh $(1) $(2)
+
+# short four-state runs of the own checks, two threads each
+SIM_CHECK_THREADS ?= 2
+simulate_check = $(POPPY) sim --threads $(SIM_CHECK_THREADS) --build-threads $(SIM_CHECK_THREADS)
+
+# testbench top $(1) in file $(2) on the RTL of tb/sim.f
+simulate_rtl = $(simulate_check) -f tb/sim.f $(2) --top $(1)
+
+# testbench top $(1) in file $(2) on netlist $(3), cells without timing, plusargs $(4)
+simulate_netlist = $(simulate_check) -DFUNCTIONAL --timescale 1ns/1ps -nospecify \
+	$(3) $(NETLIST_MODELS) $(2) --top $(1) $(4)
+
+# timing of the layout $(1) (DEF or database) at corner $(3) into folder $(2),
+# on parasitics that are estimated or extracted ($(4))
+stage_report = STAGE_LAYOUT=$(1) REPORT_DIR=$(2) CORNER=$(3) PARASITICS=$(4) $(LAYPNR) -threads $(THREADS) -exit flow/stage_report.tcl 2>&1 | tee $(2)/$(3).log
