@@ -13,15 +13,20 @@ RTL_FILES := rtl/bmr_pkg.sv $(filter-out rtl/bmr_pkg.sv,$(sort $(wildcard rtl/*.
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOORPLAN_SCRIPTS := flow/config.mk $(addprefix flow/,outline.tcl floorplan.tcl scan_nets.tcl scan_swap.tcl macros.tcl read_registers.tcl rows.tcl tracks.tcl routing.tcl pdn.tcl write_def.tcl)
 PLACE_SCRIPTS := $(addprefix flow/,scan_stitch.tcl pins.tcl place_repair.tcl)
+CTS_SCRIPTS := $(addprefix flow/,clock_tree.tcl cts_repair.tcl)
+ROUTE_SCRIPTS := $(addprefix flow/,global_route.tcl route_repair.tcl)
 
 TEST ?= regs
 SEED ?= 1
 
-.PHONY: synth floorplan place sim bench ci model-check bench-check early floorplan-check equivalence slack-check FORCE
+.PHONY: synth floorplan place cts route final sim bench ci model-check bench-check early floorplan-check equivalence slack-check FORCE
 .DELETE_ON_ERROR:
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.def
 place: $(REPORTS)/setup.rpt $(PICTURES)/placement.png
+cts: $(REPORTS)/cts/fast/setup.rpt
+route: $(REPORTS)/route/fast/setup.rpt
+final: $(BUILD)/final.gds
 
 # A stage runs again when the digest of its inputs changes. Dates do not
 # count, because the checkout is laid anew in every session.
@@ -67,6 +72,42 @@ $(PICTURES)/placement.png: $(BUILD)/pictures.key
 	mkdir -p $(@D)
 	PLACE_DEF=$(BUILD)/place.def PICTURE_DIR=$(@D) QT_QPA_PLATFORM=offscreen openroad -exit flow/pictures.tcl
 
+$(BUILD)/cts.key: $(BUILD)/place.key FORCE
+	@$(call digest,$< $(CTS_SCRIPTS),$(call layout,x))
+
+$(BUILD)/cts.def: $(BUILD)/cts.key $(BUILD)/place.def
+	$(call layout,do-cts)
+	$(call write_def,$(RESULTS)/4_cts.odb,$@)
+
+$(BUILD)/cts_report.key: $(BUILD)/cts.def FORCE
+	@$(call digest,$< $(SDC_FILES) flow/stage_report.tcl,$(call stage_report,x,x,x,estimated))
+
+$(REPORTS)/cts/fast/setup.rpt: $(BUILD)/cts_report.key
+	mkdir -p $(REPORTS)/cts
+	$(call stage_report,$(RESULTS)/4_cts.odb,$(REPORTS)/cts,slow,estimated)
+	$(call stage_report,$(RESULTS)/4_cts.odb,$(REPORTS)/cts,fast,estimated)
+
+# global route, detailed route with repair on extracted wires, and fill
+$(BUILD)/route.key: $(BUILD)/cts.key FORCE
+	@$(call digest,$< $(ROUTE_SCRIPTS),$(call layout,x))
+
+$(BUILD)/route.def: $(BUILD)/route.key $(BUILD)/cts.def
+	$(call layout,do-route)
+	$(call write_def,$(RESULTS)/5_route.odb,$@)
+
+$(BUILD)/route_report.key: $(BUILD)/route.def FORCE
+	@$(call digest,$< $(SDC_FILES) flow/stage_report.tcl,$(call stage_report,x,x,x,extracted))
+
+$(REPORTS)/route/fast/setup.rpt: $(BUILD)/route_report.key
+	mkdir -p $(REPORTS)/route
+	$(call stage_report,$(BUILD)/route.def,$(REPORTS)/route,slow,extracted)
+	$(call stage_report,$(BUILD)/route.def,$(REPORTS)/route,fast,extracted)
+
+$(BUILD)/final.gds: $(BUILD)/route.def
+	$(call layout,do-finish do-gds)
+	cp $(RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(RESULTS)/6_final.gds $@
+
 sim:
 	@test -f tb/sim.f || { echo "tb/sim.f is missing"; exit 1; }
 	$(call simulate,$(TEST))
@@ -80,14 +121,14 @@ $(BUILD)/place.v: $(BUILD)/place.def
 	$(call write_netlist,$(RESULTS)/3_place.odb,$@)
 
 # checks that CI runs on every landing
-ci: model-check bench-check place early floorplan-check equivalence slack-check
+ci: model-check bench-check place early floorplan-check equivalence slack-check gating-check x-check scan-check final route-check
 
 model-check:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 
 bench-check:
-	signoff run signoff/bmr.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/bmr.toml -j 4 --only lock,design,bench,mutants --out build/signoff/ci
 
 early: $(BUILD)/place.def
 	signoff run signoff/bmr.toml --early $(BUILD)/place.def
@@ -100,3 +141,37 @@ equivalence: $(BUILD)/place.v
 
 slack-check: $(REPORTS)/setup.rpt
 	scripts/check_slack.sh $(REPORTS)/setup.rpt signoff/pending
+
+# own checks of the netlist and in simulation; the inputs can be overridden
+# to run a check on a bad copy
+.PHONY: gating-check x-check scan-check route-check
+GATING_NETLISTS ?= $(BUILD)/place.v $(BUILD)/synth.v
+CHECK_NETLIST ?= $(BUILD)/place.v
+X_CHECK_BENCH ?= tb/x_check_tb.sv
+
+gating-check: $(GATING_NETLISTS)
+	python3 scripts/gated_flops.py $(GATING_NETLISTS)
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+NETLIST_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v) \
+	$(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+CHECK_LOGS := $(BUILD)/checks
+
+x-check: $(CHECK_NETLIST)
+	mkdir -p $(CHECK_LOGS)
+	$(call simulate_rtl,x_check_tb,$(X_CHECK_BENCH)) 2>&1 | tee $(CHECK_LOGS)/x_check_rtl.log
+	grep -q '^X CHECK PASS' $(CHECK_LOGS)/x_check_rtl.log
+	$(call simulate_netlist,x_check_tb,$(X_CHECK_BENCH),$(CHECK_NETLIST)) 2>&1 | tee $(CHECK_LOGS)/x_check_netlist.log
+	grep -q '^X CHECK PASS' $(CHECK_LOGS)/x_check_netlist.log
+
+# every scan flop of the netlist must lie on a chain
+scan-check: $(CHECK_NETLIST)
+	mkdir -p $(CHECK_LOGS)
+	$(call simulate_netlist,scan_shift_tb,tb/scan_shift_tb.sv,$(CHECK_NETLIST),+scan_flops=$$(grep -cE '^ *sg13g2_sdf' $(CHECK_NETLIST))) \
+		2>&1 | tee $(CHECK_LOGS)/scan_shift.log
+	grep -q '^SCAN SHIFT PASS' $(CHECK_LOGS)/scan_shift.log
+
+# slack at both corners after routing, and the router's DRC markers
+route-check: $(REPORTS)/route/fast/setup.rpt $(BUILD)/final.gds
+	scripts/check_route.sh $(REPORTS)/route $(LAYOUT)/reports/ihp-sg13g2/bmr/base/5_route_drc.rpt signoff/pending
