@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Timing is setup at the slow
 corner in mode func, with 190 ps of uncertainty and 5% derates, before the
-clock tree (ideal clocks, placement parasitics). Overflow is from a first
+clock tree (ideal clocks, placement parasitics), except where a row says
+otherwise. Overflow is from a first
 global route after placement. Area is placed standard cells, macros apart.
 
 .. list-table::
@@ -69,6 +70,26 @@ global route after placement. Area is placed standard cells, macros apart.
      - not run
      - 1.722
      - p3_placement.rst
+   * - r1
+     - LANES 12
+     - GDS
+     - +0.022 (sign-off, all modes)
+     - 0
+     - +0.083 (sign-off, all modes)
+     - 0
+     - 67
+     - 1.78
+     - r1_route.rst
+   * - m1
+     - LANES 12
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - m1_mutants.rst
 
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the

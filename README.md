@@ -12,14 +12,15 @@ around the FFT engine.
 ![placed design](runs/placement.png)
 
 The design is **not signed off**. The RTL, its testbench and the layout flow
-through placement are in place; clock tree, routing, GDS and the full
-sign-off run are the next work.
+to a routed, filled GDS are in place, and the sign-off's timing checks pass
+on the routed layout. The full sign-off run (gate-level simulation,
+equivalence, crossings, power, IR drop, DRC and LVS) has not been run yet.
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Clock, slow corner | 6.25 ns | setup WNS -0.115 ns, TNS -1.25 ns after placement | run p3 (runs/) |
+| Setup, every mode, slow corner with OCV | 0 ns at 6.25 ns | +0.022 ns on the routed layout | sign-off timing, run r1 (runs/) |
 | Pair interval, inputs always ready | 912 cycles at 2 passes | 632 cycles | bench run workload |
 | Latency, last input to first output beat | 1,194 cycles at 2 passes | 981 cycles | bench run workload |
 | Cells | about 110,000 (ceiling 220,000) | 120,800 at synthesis, 119,640 with the flow's settings | runs/lane_count.rst |
@@ -31,7 +32,8 @@ sign-off run are the next work.
 | Idle power | under 15% of full load | not run yet | |
 | Half-load power | under 60% of full load | not run yet | |
 | Gated flops | at least 90% | 99.0% of clk flops (8,533 of 8,619) | gating check on the placed netlist, run p3 |
-| Hold, both corners | 0 ns | not run yet | |
+| Hold, every mode, both corners | 0 ns | +0.083 ns on the routed layout | sign-off timing, run r1 |
+| Router DRC | 0 | 67 pin-edge markers at the notch (open, signoff/pending) | run r1 |
 
 Figures come from the runs named in the last column, on the commit that adds
 them. runs/ holds the run table and a record of each run that decided
