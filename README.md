@@ -52,14 +52,17 @@ The test command, which CI runs, is:
 
 It checks the locked limits, the design description and every testbench run
 (`signoff run signoff/bmr.toml -j 4 --only lock,design,bench,mutants`), runs the
-reference model's self-test, synthesizes and places the full design, runs
+reference model's self-test, builds the full design through routing to the
+GDS, runs
 `signoff run --early` on the placed DEF, holds the placed design to the
 floorplan and scan targets, proves the placed netlist equal to the RTL, measures the share of gated
 flops, simulates the reset of the control outputs in four states and a scan
 shift through every chain, and fails on negative placement slack that
-signoff/pending does not list.
+signoff/pending does not list, and on routed slack or router DRC markers
+that it does not list.
 
-Other targets: `make synth`, `make floorplan`, `make place`, and
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make final` (the GDS), and
 `make sim TEST=name` for one testbench run in the simulator.
 
 ## Layout of the repository
