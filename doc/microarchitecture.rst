@@ -50,7 +50,7 @@ Hierarchy
    * - ``ingest``
      - 1
      - clk
-     - input skid buffers, beat counting, framing check, slot writes
+     - input registers, beat counting, framing check, slot writes
    * - ``slot_ctrl``
      - 1
      - clk
@@ -373,3 +373,23 @@ captures ``acc_rdata`` in the same cycle into a flop with no reset, raises the
 synchronized rise of that acknowledge. ``regs`` holds CONTROL, WINDOW, ERROR,
 PAIR_COUNT and LAST_RECORD and reads STATUS and BIST_RESULT from
 ``slot_ctrl`` and ``mbist``.
+
+Sequencing decisions
+--------------------
+
+Each role goes through idle, arm (its clock gate opens and its parameters
+and record are registered), run (``start`` in the first cycle) and a tail
+cycle after ``done``, so that the unit sees one more edge to drop ``done``.
+The slots rotate 0, 1, 2 with one pointer for each role, which hands each
+role the oldest ready slot. The sequence count and the framing flag are
+stored at the end of fill. hist_sel toggles at the end of each histogram
+role and returns to 0 after BIST. The role gates are held open while rst_n
+is asserted, so that every unit sees the reset. The memory gate is open
+while any slot is not empty and during BIST.
+
+Each input port has one register rather than a two-entry skid buffer:
+TREADY is computed a cycle ahead from TVALID and the beat counts, and a beat
+is accepted only once its slot is assigned, so a second entry could never
+fill. Role overheads of a few cycles bring the pair interval at 12 lanes to
+632 cycles against the 593 of the specification's table, inside the 912
+allowed.
