@@ -826,6 +826,7 @@ module bmr_tb;
         if (reg_ack === 1'b0 && reg_ack_q && reg_req_q && $realtime - core_reset_time > 400.0)
           fail("reg_ack fell while reg_req was high");
         if (reg_ack === 1'b1 && reg_ack_q && reg_rdata !== reg_rdata_q) fail("reg_rdata changed while reg_ack was high");
+        if (reg_ack === 1'b1 && $isunknown(reg_rdata)) fail("reg_rdata unknown while reg_ack is high");
       end
     end
     reg_ack_q = reg_ack === 1'b1 && reg_rst_n === 1'b1;
@@ -879,6 +880,8 @@ module bmr_tb;
         end else if (tap_state == SHIFT_DR) begin
           if (tap_dr_known && tdo !== tap_dr[0])
             fail($sformatf("tdo %b in Shift-DR with instruction %b, expected %b", tdo, tap_ir, tap_dr[0]));
+          else if ($isunknown(tdo))
+            fail($sformatf("tdo unknown in Shift-DR with instruction %b", tap_ir));
         end else if (tdo !== 1'b0) begin
           fail($sformatf("tdo %b outside the shift states (%s)", tdo, tap_state.name()));
         end
