@@ -40,3 +40,8 @@ simulate_netlist = $(simulate_check) -DFUNCTIONAL --timescale 1ns/1ps -nospecify
 # timing of the layout $(1) (DEF or database) at corner $(3) into folder $(2),
 # on parasitics that are estimated or extracted ($(4))
 stage_report = STAGE_LAYOUT=$(1) REPORT_DIR=$(2) CORNER=$(3) PARASITICS=$(4) $(LAYPNR) -threads $(THREADS) -exit flow/stage_report.tcl 2>&1 | tee $(2)/$(3).log
+
+# hand-off views at corner $(1) with the constraints of mode $(2); $(3) is
+# all (Liberty, LEF, SPEF, netlist), liberty or constraints
+handoff_views = CORNER=$(1) MODE=$(2) MODE_SDC=constraints/$(2).sdc VIEWS=$(3) DATABASE=$(RESULTS)/6_final.odb \
+	HANDOFF_DIR=$(HANDOFF) $(LAYPNR) -threads $(THREADS) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF)/$(1)_$(2)_$(3).log
