@@ -514,14 +514,17 @@ The outline is an L: a rectangle of width W and height H = W / 1.6 without
 its northeast notch of 0.4 W by 0.45 H, where the FFT engine sits. The L has
 0.82 W H. The die is that polygon, so the notch has no rows, grid or pins.
 
-W is the larger of two widths. By area, 1.81 mm2 of cells (1.72 mm2 placed
-at 12 lanes, plus about 5% for the clock tree and hold repair) and 0.98 mm2
-of SRAM at 62% need 4.50 mm2 of L, so W = 2.96 mm. The reference row needs
-two groups of three 416.64 um macros, 50 um from each side edge, with a gap
-of about 0.38 mm for the reference pins, so W = 3.06 mm. The row sets W to
-3,060 um, so H is 1,912.68 um, the notch starts at x = 1,836 um and
-y = 1,050.84 um, and the die's bounding box is 5,852,801 um2. These figures
-are replaced at RTL freeze by the measured cell area.
+W is fixed at RTL freeze by area. Cells and SRAMs must fill 62% of the L's
+core, which is the L less 10.08 um at the sides and 11.34 um at the top and
+bottom. The first full pass at 12 lanes (run r1) measured 1,778,571 um2 of
+standard cells in the routed layout, clock tree, hold buffers and antenna
+diodes included and fill excluded, and the 16 SRAMs take 978,928 um2. The
+two need 2,757,499 / 0.62 = 4,447,579 um2 of core. With the core's edges
+snapped to the site (0.48 um) and row (3.78 um) grid, W = 2,980 um gives a
+die of 2,979.84 by 1,863.54 um and a core of 4,448,212 um2, so utilization
+is 62.0%. The notch starts at x = 1,788.00 um and y = 1,024.38 um, and the
+die's bounding box is 5,553,051 um2. The reference row then leaves a gap of
+0.30 mm between its two groups, where the 67 reference pins need 0.16 mm.
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +540,7 @@ are replaced at RTL freeze by the measured cell area.
      - the lag lanes and the read registers of both rows
      -
    * - current row, at 0.335 H
-     - six current macros in two groups of three about a 0.3 mm gap
+     - six current macros in two groups of three about a 0.22 mm gap
      - south
    * - north strip, up to the notch
      - shift_apply, phase_correct, egress, slot_ctrl
@@ -557,6 +560,12 @@ are replaced at RTL freeze by the measured cell area.
 No pin edge faces a channel narrower than 80 um. The grid has Metal1 rails,
 Metal5 straps that cross the macros' Metal4 supply pins, and TopMetal1 and
 TopMetal2 straps. Signals stay at or below Metal5.
+
+Each supply net is fed from the chip ring by five taps: three on the south
+edge, at W / 6, W / 2 and 5 W / 6, and two on the west edge, at H / 4 and
+3 H / 4. A south tap lands on the south end of the TopMetal1 strap nearest its
+position, and a west tap on the west end of the nearest TopMetal2 strap.
+These ten points are the only sources of the IR drop analysis.
 
 Test
 ----

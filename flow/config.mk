@@ -18,7 +18,7 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_KIT)/lib/$(sram)_typ
 export CORNERS = slow fast
 
 # floorplan
-export FLOOR_WIDTH = 3060
+export FLOOR_WIDTH = 2980
 export DIE_AREA := $(shell tclsh $(LAYOUT_DIR)/outline.tcl $(FLOOR_WIDTH) die)
 export CORE_AREA := $(shell tclsh $(LAYOUT_DIR)/outline.tcl $(FLOOR_WIDTH) core)
 export MAKE_TRACKS = $(LAYOUT_DIR)/tracks.tcl

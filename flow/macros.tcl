@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] outline.tcl]
 set block [ord::get_db_block]
 set edge_inset 50.0
 set spacing 20.0
-set current_gap 300.0
+set current_gap 200.0
+# north-south wires cross the current row between its macros too
+set current_spacing 30.0
 
 proc macros {pattern} {
     set found {}
@@ -41,10 +43,33 @@ place_row [lrange $reference 3 5] [expr {$::die_width - $edge_inset - $group}] $
 
 # current row on top of the lane band, a gap in the middle for wires
 set current [macros u_slot_mem.u_slot*_cur_*]
-set group [row_width [lrange $current 0 2] $spacing]
+set group [row_width [lrange $current 0 2] $current_spacing]
 set current_y [expr {0.335 * $::die_height}]
-place_row [lrange $current 0 2] [expr {0.5 * ($::die_width - $current_gap) - $group}] $current_y R0 $spacing
-place_row [lrange $current 3 5] [expr {0.5 * ($::die_width + $current_gap)}] $current_y R0 $spacing
+place_row [lrange $current 0 2] [expr {0.5 * ($::die_width - $current_gap) - $group}] $current_y R0 $current_spacing
+place_row [lrange $current 3 5] [expr {0.5 * ($::die_width + $current_gap)}] $current_y R0 $current_spacing
+
+# Cells spread into the channels beside and between the current macros
+# fill the tracks that the north-south wires need there, so only buffers
+# may be placed in them.
+set current_boxes {}
+foreach inst $current {
+    set box [$inst getBBox]
+    lappend current_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set current_boxes [lsort -integer -index 0 $current_boxes]
+set dbu [$block getDbUnitsPerMicron]
+set channel_edges [list [expr {round($::core_x0 * $dbu)}]]
+foreach box $current_boxes {
+    lappend channel_edges [lindex $box 0] [lindex $box 2]
+}
+lappend channel_edges [expr {round($::core_x1 * $dbu)}]
+set bottom [lindex [lindex $current_boxes 0] 1]
+set top [lindex [lindex $current_boxes 0] 3]
+foreach {left right} $channel_edges {
+    if {$right - $left > 100 * $dbu} continue
+    set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
+    $blockage setSoft
+}
 
 # Histogram banks: lower row faces north, upper row faces south. Wires
 # between phase_hist and the north strip pass the lower row in its middle

@@ -5,10 +5,9 @@ set notch_width_share 0.40
 set notch_height_share 0.45
 set notch_tolerance 0.01
 
-# Utilization of the L is held to 70% until RTL freeze, because the lane
-# count is set only after the first synthesis and the cell count still moves
-# with it. At RTL freeze the ceiling drops to the 62% target.
-set utilization_ceiling 0.70
+# The outline is sized at RTL freeze for 62% of the L with the routed cell
+# area, so the placed design, before the tree and repair, lies below it.
+set utilization_ceiling 0.62
 set utilization_target 0.62
 set physical_cells {sg13g2_fill_* sg13g2_decap_* *tap*}
 
