@@ -54,6 +54,44 @@ foreach {domain count} [list clk $core_chains reg_clk $register_chains] {
     }
 }
 
+# In capture the SRAM read registers load their scan input, so whatever
+# follows a synchronizer's first stage on a chain would see that stage
+# directly. Its own second stage follows it instead.
+proc second_stage {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D"
+                && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set followers [dict create]
+foreach {domain order} $chains {
+    foreach inst $order {
+        if {[first_stage $inst]} {
+            set next [second_stage $inst]
+            if {$next eq ""} { error "synchronizer stage [$inst getName] drives no scan flop" }
+            dict set followers $inst $next
+        }
+    }
+}
+set seconds [dict values $followers]
+set paired {}
+foreach {domain order} $chains {
+    set kept {}
+    foreach inst $order {
+        if {$inst in $seconds} continue
+        lappend kept $inst
+        if {[dict exists $followers $inst]} { lappend kept [dict get $followers $inst] }
+    }
+    lappend paired $domain $kept
+}
+set chains $paired
+
 proc output_net {inst} {
     set iterm [$inst findITerm Q]
     set net [$iterm getNet]

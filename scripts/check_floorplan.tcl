@@ -697,11 +697,20 @@ check {scan chain ends} {
     foreach {index order} $chains {
         set last [[lindex $order end] getName]
         if {[regexp $first_stage_pattern $last]} { lappend bad "chain $index ends on $last" }
+        for {set position 0} {$position < [llength $order] - 1} {incr position} {
+            set stage [lindex $order $position]
+            if {![regexp $first_stage_pattern [$stage getName]]} continue
+            set next [lindex $order [expr {$position + 1}]]
+            set data [$next findITerm D]
+            if {$data eq "NULL" || [$data getNet] ne [[$stage findITerm Q] getNet]} {
+                lappend bad "chain $index runs from [$stage getName] to [$next getName], not to its second stage"
+            }
+        }
     }
     if {[dict size $chains] < $scan_chains} { lappend bad "only [dict size $chains] of $scan_chains chains traced" }
     report [expr {[llength $bad] == 0}] {scan chain ends} [expr {[llength $bad]
         ? [names $bad 3]
-        : "no stitched chain ends on a synchronizer's first stage"}]
+        : "no stitched chain ends on a synchronizer's first stage, and each first stage is followed by its second"}]
 }
 
 # layers
