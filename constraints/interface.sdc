@@ -5,7 +5,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A block's timing model counts the driver into every arc, so the views for
+# the chip are written without it.
+if {![info exists ::timing_model_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -49,12 +53,24 @@ set_input_delay {*}$test_access -min 0.0 [get_ports {tms tdi}]
 set_output_delay {*}$test_access -max 10.0 [get_ports tdo]
 set_output_delay {*}$test_access -min 0.0 [get_ports tdo]
 
-# scan chains
+# Scan chains. Chains 0 to 14 hold clk flops and chain 15 the reg_clk
+# flops, so each pair of ports is timed against its chain's clock.
 set scan_budget [expr {0.4 * $clk_period}]
-set_input_delay {*}$core -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max $scan_budget [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0.0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max $scan_budget [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0.0 [get_ports $core_scan_out]
+set register_scan_budget [expr {0.4 * 40.0}]
+set_input_delay {*}$register_port -max $register_scan_budget [get_ports {scan_in[15]}]
+set_input_delay {*}$register_port -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$register_port -max $register_scan_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$register_port -min 0.0 [get_ports {scan_out[15]}]
 
 # Resets are asserted asynchronously. rst_n and reg_rst_n are released
 # through synchronizers (rst_n directly in capture and shift), trst_n with
