@@ -121,14 +121,15 @@ $(BUILD)/place.v: $(BUILD)/place.def
 	$(call write_netlist,$(RESULTS)/3_place.odb,$@)
 
 # checks that CI runs on every landing
-ci: model-check bench-check place early floorplan-check equivalence slack-check gating-check x-check scan-check final route-check
+ci: model-check bench-check place early floorplan-check equivalence slack-check gating-check x-check scan-check final route-check \
+	final-checks final-equivalence clock-check utilization-check power-check power-taps-check layout-signoff
 
 model-check:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 
 bench-check:
-	signoff run signoff/bmr.toml -j 4 --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/bmr.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 early: $(BUILD)/place.def
 	signoff run signoff/bmr.toml --early $(BUILD)/place.def
@@ -172,6 +173,59 @@ scan-check: $(CHECK_NETLIST)
 		2>&1 | tee $(CHECK_LOGS)/scan_shift.log
 	grep -q '^SCAN SHIFT PASS' $(CHECK_LOGS)/scan_shift.log
 
-# slack at both corners after routing, and the router's DRC markers
+# slack at both corners after routing
 route-check: $(REPORTS)/route/fast/setup.rpt $(BUILD)/final.gds
-	scripts/check_route.sh $(REPORTS)/route $(LAYOUT)/reports/ihp-sg13g2/bmr/base/5_route_drc.rpt signoff/pending
+	scripts/check_route.sh $(REPORTS)/route signoff/pending
+
+# the sign-off's layout, structure and crossing checks on the routed block
+layout-signoff: $(BUILD)/final.gds
+	signoff run signoff/bmr.toml -j 4 --only placement,macros,grid,routing,antenna,structure,crossings --out build/signoff/layout
+
+# supply taps in the sign-off configuration against the routed straps
+power-taps-check: $(BUILD)/final.gds
+	python3 scripts/power_taps.py $(BUILD)/final.def --check signoff/bmr.toml
+
+# the final DEF is written with the GDS
+$(BUILD)/final.def: $(BUILD)/final.gds ;
+
+$(BUILD)/final.spef: $(BUILD)/final.gds
+	cp $(RESULTS)/6_final.spef $@
+
+# views for chip integration, one corner a session
+HANDOFF := build/handoff
+MODES := func capture shift bist
+.PHONY: handoff signoff own-checks
+handoff: $(HANDOFF)/bmr.gds $(foreach corner,slow typ fast,$(HANDOFF)/bmr_$(corner).lib) \
+	$(foreach mode,$(MODES),$(HANDOFF)/bmr_$(mode).sdc)
+
+$(HANDOFF)/bmr.gds: $(BUILD)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# LEF, SPEF and netlist come from the slow corner's session
+$(HANDOFF)/bmr_slow.lib: $(BUILD)/final.gds
+	mkdir -p $(@D)
+	$(call handoff_views,slow,func,all)
+
+$(HANDOFF)/bmr_typ.lib $(HANDOFF)/bmr_fast.lib: $(HANDOFF)/bmr_%.lib: $(BUILD)/final.gds
+	mkdir -p $(@D)
+	$(call handoff_views,$*,func,liberty)
+
+$(HANDOFF)/bmr_%.sdc: $(BUILD)/final.gds
+	mkdir -p $(@D)
+	$(call handoff_views,slow,$*,constraints)
+
+# every stage from synthesis, the views, the own scripts and the full sign-off
+own-checks: final-checks final-equivalence clock-check utilization-check power-check power-taps-check
+
+signoff: final handoff own-checks
+	signoff run signoff/bmr.toml
+	$(MAKE) ir-map
+
+# own checks of the routed block
+include scripts/netsim.mk scripts/layout_checks.mk scripts/power.mk
+
+# the final netlist against the RTL, with scan held off
+.PHONY: final-equivalence
+final-equivalence: $(FINAL_NETLIST) $(BUILD)/synth.v
+	EQCHECK_WORK=build/eqcheck_final $(call equivalence,$(FINAL_NETLIST),$(BUILD)/hints)

@@ -1,9 +1,8 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-reports=${1:?usage: check_route.sh ROUTE_REPORTS DRC_REPORT PENDING}
-drc_report=${2:?usage: check_route.sh ROUTE_REPORTS DRC_REPORT PENDING}
-pending=${3:?usage: check_route.sh ROUTE_REPORTS DRC_REPORT PENDING}
+reports=${1:?usage: check_route.sh ROUTE_REPORTS PENDING}
+pending=${2:?usage: check_route.sh ROUTE_REPORTS PENDING}
 failed=0
 
 listed() {
@@ -38,13 +37,5 @@ for corner in slow fast; do
         judge "route_${name}_slack" "$slack" "$name WNS $slack ns at $corner after routing"
     done
 done
-
-# router DRC markers
-if [ ! -f "$drc_report" ]; then
-    echo "FAIL route_drc: no report $drc_report"
-    exit 1
-fi
-markers=$(grep -c '^violation type' "$drc_report" || true)
-judge route_drc "$((-markers))" "$markers router DRC markers"
 
 exit $failed

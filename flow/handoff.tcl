@@ -1,0 +1,34 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner $::env(CORNER)
+set out $::env(HANDOFF_DIR)
+file mkdir $out
+
+# one corner a session, so that no view takes another corner's delays
+set liberty [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_liberty [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_$liberty.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_liberty.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_liberty.lib
+read_db $::env(DATABASE)
+
+# constraints of the built tree, without the port drivers
+set ::clock_tree_built 1
+set ::timing_model_view 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+
+if {$::env(VIEWS) eq "constraints"} {
+    write_sdc -no_timestamp $out/bmr_$::env(MODE).sdc
+    exit
+}
+
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_timing_model -library_name bmr_$corner -cell_name bmr $out/bmr_$corner.lib
+
+if {$::env(VIEWS) eq "all"} {
+    write_spef $out/bmr.spef
+    write_verilog $out/bmr.v
+    write_abstract_lef -bloat_occupied_layers $out/bmr.lef
+}
