@@ -215,12 +215,33 @@ $(HANDOFF)/bmr_%.sdc: $(BUILD)/final.gds
 	mkdir -p $(@D)
 	$(call handoff_views,slow,$*,constraints)
 
+# routed layout, and the congestion of a global route of the tree's database
+.PHONY: routed-pictures
+routed-pictures: $(PICTURES)/layout.png $(PICTURES)/congestion.png
+
+$(PICTURES)/layout.png: $(BUILD)/final.def flow/route_pictures.tcl
+	mkdir -p $(@D)
+	ROUTED_DEF=$(BUILD)/final.def PICTURE_DIR=$(@D) QT_QPA_PLATFORM=offscreen openroad -exit flow/route_pictures.tcl
+
+$(PICTURES)/congestion.png: $(BUILD)/cts.def flow/congestion_picture.tcl flow/routing.tcl flow/global_route.tcl
+	mkdir -p $(@D)
+	TREE_DEF=$(BUILD)/cts.def PICTURE_DIR=$(@D) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/congestion_picture.tcl
+
 # every stage from synthesis, the views, the own scripts and the full sign-off
 own-checks: final-checks final-equivalence clock-check utilization-check power-check power-taps-check
 
-signoff: final handoff own-checks
+signoff: final handoff routed-pictures own-checks
 	signoff run signoff/bmr.toml
 	$(MAKE) ir-map
+
+# IR drop at 1.25 times full load, from the full sign-off run's IR check at
+# the typical corner (1.20 V)
+.PHONY: ir-map
+IR_RESULTS ?= build/signoff/bmr/ir
+ir-map:
+	mkdir -p $(CHECK_LOGS)/final
+	python3 scripts/ir_map.py $(IR_RESULTS) --supply 1.2 --load 1.25 --limit-pct 2 \
+		--png $(CHECK_LOGS)/final/ir_map.png --report $(CHECK_LOGS)/final/ir_map.txt
 
 # own checks of the routed block
 include scripts/netsim.mk scripts/layout_checks.mk scripts/power.mk

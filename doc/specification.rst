@@ -475,6 +475,15 @@ is two reg_clk and two tck periods with margin, so both other domains have
 seen the ``clk`` side's acknowledges fall, and 160 ns is the two-flop
 release synchronizer of reg_clk with margin.
 
+The clock tree is held to three targets of its own at the slow corner,
+measured as the mean of early and late arrival at each clock pin. The clk
+flops must lie within 0.40 ns of each other, because the port budgets allow
+about 0.3 ns about the mean arrival at the port registers and the tree is
+built with a skew bound of 0.25 ns. No flop of any clock may be reached later
+than 2.5 ns, 40% of the period, so that the chip's tree can balance the block
+against its neighbours. The SRAM clock pins must lead their read registers by
+0.2 to 0.6 ns, around the 0.4 ns that the SRAM read path needs.
+
 Modes
 -----
 
@@ -540,7 +549,7 @@ die's bounding box is 5,553,051 um2. The reference row then leaves a gap of
      - the lag lanes and the read registers of both rows
      -
    * - current row, at 0.335 H
-     - six current macros in two groups of three about a 0.22 mm gap
+     - six current macros in two groups of three about a 0.2 mm gap
      - south
    * - north strip, up to the notch
      - shift_apply, phase_correct, egress, slot_ctrl

@@ -21,6 +21,7 @@ proc draw_routed {} {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     save_image -width 1600 $out/layout.png
+    save_image -width 640 $out/layout_small.png
 }
 
 gui::show draw_routed false

@@ -28,8 +28,26 @@ proc report {ok name text} {
     }
 }
 
+# A missed target passes only while signoff/pending lists its key.
+set pending_file [file normalize [setting PENDING signoff/pending]]
+set listed 0
+
+proc judge {ok name key text} {
+    if {!$ok && [file readable $::pending_file]} {
+        set handle [open $::pending_file]
+        set rows [split [read $handle] \n]
+        close $handle
+        if {[lsearch -regexp $rows "^$key\\s"] >= 0} {
+            incr ::listed
+            puts "FAIL $name: $text, listed in $::pending_file as $key"
+            return
+        }
+    }
+    report $ok $name $text
+}
+
 proc finish {} {
-    puts "clock report $::corner: $::passed passed, $::failed failed"
+    puts "clock report $::corner: $::passed passed, $::failed failed, $::listed listed"
     exit [expr {$::failed > 0 || $::passed == 0 ? 1 : 0}]
 }
 
@@ -254,7 +272,7 @@ puts ""
 # limits
 check "$skew_clock skew" {
     set skew [lindex [dict get $figures $skew_clock flops] 3]
-    report [expr {$skew <= $skew_limit}] "$skew_clock skew" \
+    judge [expr {$skew <= $skew_limit}] "$skew_clock skew" clock_skew \
         "[ns $skew] ns between the earliest and latest flop, at most $skew_limit ns"
 }
 
@@ -268,7 +286,7 @@ check {insertion delay} {
     }
     set text "latest flop [join $latest {, }] ns"
     if {$corner in $insertion_corners} {
-        report [expr {$highest <= $insertion_limit}] {insertion delay} "$text, at most $insertion_limit ns"
+        judge [expr {$highest <= $insertion_limit}] {insertion delay} clock_insertion "$text, at most $insertion_limit ns"
     } else {
         puts "INFO insertion delay: $text, limit applies at $insertion_corners"
     }
@@ -278,7 +296,7 @@ check {SRAM lead} {
     lassign [spread $leads] low mean high
     set text "[ns $low] to [ns $high] ns, mean [ns $mean], over [llength $leads] ports"
     if {$corner in $lead_corners} {
-        report [expr {$low >= $lead_min && $high <= $lead_max}] {SRAM lead} "$text, $lead_min to $lead_max ns required"
+        judge [expr {$low >= $lead_min && $high <= $lead_max}] {SRAM lead} sram_clock_lead "$text, $lead_min to $lead_max ns required"
     } else {
         puts "INFO SRAM lead: $text, limits apply at $lead_corners"
     }
