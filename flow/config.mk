@@ -38,6 +38,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(LAYOUT_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
+# Repair keeps the logic as synthesized: cones that it rebuilt for slack kept
+# the equivalence check of the final netlist from finishing within its hour.
+export SKIP_PIN_SWAP = 1
 
 # clock tree
 # IHP's fanout limit of 8 binds the tree too. The tree builder spends skew on
