@@ -80,6 +80,96 @@ global route after placement. Area is placed standard cells, macros apart.
      - 67
      - 1.78
      - r1_route.rst
+   * - r2 to r5
+     - LANES 12, W = 2,980 um
+     - GDS (r4 stopped in routing)
+     - +0.337 (r5, flow's report after routing)
+     -
+     - +0.096 (r5, fast)
+     - 25, 5, 38, 3
+     - 0 (sign-off, r5)
+     - 1.781 (r5, routed)
+     - r2_r5_outline.rst
+   * - f1
+     - LANES 12, RTL freeze
+     - full sign-off of r5
+     - +0.083 (sign-off, all modes)
+     - 0
+     - +0.068 (sign-off, all modes)
+     -
+     - 0
+     - 1.781
+     - f1_signoff.rst
+   * - o1
+     - LANES 12, RTL freeze
+     - own checks on r5
+     -
+     -
+     -
+     -
+     -
+     -
+     - o1_own_checks.rst
+   * - r6
+     - LANES 12, RTL freeze
+     - GDS, repair without rebuilt logic
+     - +0.324 (flow's report after routing)
+     -
+     - +0.106 (fast)
+     - 6
+     - not reached (f2 stopped)
+     - 1.776 (routed)
+     - r6_f2_o2.rst
+   * - f2
+     - LANES 12, RTL freeze
+     - full sign-off of r6, stopped after slack failed
+     - -0.235 (sign-off, func and bist)
+     - -0.349
+     - met (sign-off)
+     -
+     - not reached
+     - 1.776
+     - r6_f2_o2.rst
+   * - o2
+     - LANES 12, RTL freeze
+     - own checks on r6
+     -
+     -
+     -
+     -
+     -
+     -
+     - r6_f2_o2.rst
+   * - r7
+     - LANES 12, RTL freeze
+     - GDS, routed again from r6's tree
+     - +0.237 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 6 (r6's global route)
+     - 0 (sign-off, f3)
+     - 1.782 (routed)
+     - r7_f3_o3.rst
+   * - f3
+     - LANES 12, RTL freeze
+     - full sign-off of r7
+     - +0.237 (sign-off, all modes)
+     - 0
+     - +0.097 (sign-off, all modes)
+     -
+     - 0 (sign-off, f3)
+     - 1.782
+     - r7_f3_o3.rst
+   * - o3
+     - LANES 12, RTL freeze
+     - own checks on r7
+     -
+     -
+     -
+     -
+     -
+     -
+     - r7_f3_o3.rst
    * - m1
      - LANES 12
      - mutants
@@ -94,3 +184,10 @@ global route after placement. Area is placed standard cells, macros apart.
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the
 lane band).
+
+Pictures of run r7: layout.png and layout_small.png (the routed block),
+congestion.png (a global route of its tree's database, which r7 shares
+with r6, by OpenROAD with the flow's layer settings) and ir_map.png (static drop at 1.25 times full load,
+from the IR check of run f3). signoff.csv holds the figures of run f3,
+written by ``signoff run --record``.
+

@@ -9,61 +9,99 @@ current A-line by it. It is one flat block in IHP SG13G2 with 16 SRAM macros,
 clocked at 160 MHz at the slow corner (1.08 V, 125 C), on an L-shaped outline
 around the FFT engine.
 
-![placed design](runs/placement.png)
+![routed block](runs/layout_small.png)
 
-The design is **not signed off**. The RTL, its testbench and the layout flow
-to a routed, filled GDS are in place, and the sign-off's timing checks pass
-on the routed layout. The full sign-off run (gate-level simulation,
-equivalence, crossings, power, IR drop, DRC and LVS) has not been run yet.
+The design is **not signed off**. The routed, filled GDS of the frozen RTL
+(layout run r7) went through the full sign-off run f3 in every mode (func,
+capture, shift and bist) at the slow, typical and fast corners. Every check
+that reads the netlists or the layout passed, timing, DRC, LVS, IR drop and
+gate-level simulation among them, and the run ended in `SIGNOFF FAIL` on
+the mutant check alone: 25 of 30 mutants caught, where 26 are needed. The
+same RTL and bench passed that check in run f1 (26 of 30), on the layout
+before r7. The difference is one mutant that, by reading of the RTL, no
+output can show, which the
+sign-off sets aside only when its proof ends within about a minute, and it
+did not on a loaded machine. Every own check of the targets that the
+sign-off does not measure passed (run o3), and signoff/pending is empty.
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, every mode, slow corner with OCV | 0 ns at 6.25 ns | +0.022 ns on the routed layout | sign-off timing, run r1 (runs/) |
-| Pair interval, inputs always ready | 912 cycles at 2 passes | 632 cycles | bench run workload |
-| Latency, last input to first output beat | 1,194 cycles at 2 passes | 981 cycles | bench run workload |
-| Cells | about 110,000 (ceiling 220,000) | 120,800 at synthesis, 119,640 with the flow's settings | runs/lane_count.rst |
-| Utilization over the L | 62% at RTL freeze | 57.6% after placement | floorplan check |
-| Die (bounding box) | 1.6:1, notch 0.4 W by 0.45 H | 3,060 x 1,912.68 um, 5,852,801 um2 | floorplan check |
-| Coverage, lines and branches | 90% | lines 100%, branches 99.2% | signoff coverage, 22 December |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (87%), control passed | run m1 (runs/) |
-| Static IR drop | 1.6% at full load | not run yet | |
-| Idle power | under 15% of full load | not run yet | |
-| Half-load power | under 60% of full load | not run yet | |
-| Gated flops | at least 90% | 99.0% of clk flops (8,533 of 8,619) | gating check on the placed netlist, run p3 |
-| Hold, every mode, both corners | 0 ns | +0.083 ns on the routed layout | sign-off timing, run r1 |
-| Router DRC | 0 | 67 pin-edge markers at the notch (open, signoff/pending) | run r1 |
+| Setup, every mode, slow corner with OCV | 0 ns at 6.25 ns | +0.237 ns (func and bist; +14.17 ns at 40 ns in capture and shift) | sign-off, run f3 |
+| Hold, every mode, all corners | 0 ns | +0.097 ns (fast corner) | sign-off, run f3 |
+| Pair interval, inputs always ready | 912 cycles at 2 passes | 632 cycles | bench run workload, run f3 |
+| Latency, last input to first output beat | 1,194 cycles at 2 passes | 981 cycles | bench run workload, run f3 |
+| Cells | about 110,000 (ceiling 220,000) | 119,624 synthesized, 135,914 placed and routed | sign-off size and placement, run f3 |
+| Utilization over the L | 62% at RTL freeze | 62.07% (cells and SRAMs over the L's core) | utilization check, run o3 |
+| Die (bounding box) | 1.6:1, notch 0.4 W by 0.45 H, 62% | 2,979.84 x 1,863.54 um, 5,553,051 um2 | sign-off goal die_area_um2, run f3 |
+| Static IR drop | 1.6% at full load | 0.660% (VDD, 7.92 mV), 0.615% (VSS) | sign-off ir, run f3 |
+| IR drop at 1.25 times full load | 2% | 0.825% (VDD, 9.90 mV), 0.769% (VSS) (runs/ir_map.png) | IR map, run o3 |
+| Full-load power | | 63.8 mW (clock 13.9, SRAMs 5.9) at the typical corner | sign-off power, run f3 |
+| Idle power | under 15% of full load | 6.2% (3.98 of 64.54 mW) | power check, run o3 |
+| Half-load power | under 60% of full load | 51.5% (33.25 of 64.54 mW) | power check, run o3 |
+| Gated flops | at least 90% | 99.0% of clk flops (8,533 of 8,619) | gating check, run p3 |
+| Clock tree, clk, slow corner | skew 0.40 ns, latest flop 2.5 ns, SRAM lead 0.2 to 0.6 ns | 0.202 ns, 2.232 ns, 0.349 to 0.467 ns | clock check, run o3 |
+| Coverage, lines and branches | 90% | lines 100%, branches 99.2% | sign-off coverage, run f3 |
+| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%, a miss) and 18 of 20 (90%) | sign-off mutants, run f3 |
+| DRC, LVS, routing, antennas | clean | clean: 590 KLayout rules, 11 of 11 LVS items, 0 router violations | sign-off, run f3 |
+| BIST and IDCODE on the final netlist | pass | pass | final-netlist simulation, run o3 |
+| Final netlist against the RTL | equal | equal, scan held off (75 s) | equivalence check, run o3 |
 
-Figures come from the runs named in the last column, on the commit that adds
-them. runs/ holds the run table and a record of each run that decided
-something.
+Figures come from the runs named in the last column; runs/ holds the run
+table and a record of each run that decided something. What the sign-off
+left unchecked (the kit's extra DRC rules, metal density, glitch power) is
+listed in runs/f1_signoff.rst and runs/r7_f3_o3.rst. Two weaknesses are
+known. The mutant check reaches 85% only when the sign-off's bounded proof
+sets mutant 22 (a missing reset of the histogram role register, which is
+written before every read) aside within its time limit, so it depends on
+the machine's load; make ci runs it with four jobs. The BIST runs in simulation without timing and with
+all-zero and all-one words only.
+
+## RTL freeze
+
+The RTL is frozen at commit b9f2ef9, the last change to rtl/. The outline
+was sized at freeze from the routed cell area of run r1, as the
+specification's Floorplan section derives: W = 2,980 um for 62% of the L's
+core, a die bounding box (die_area_um2) of 5,553,051 um2. Any later change
+to rtl/ needs a reason from a report, a review or a failing test, named in
+its commit.
 
 ## Using the repository
 
 The project needs the machine's `signoff` command (the sign-off), the
 simulator, synthesis, the router and the equivalence checker named in
-tools/README.rst, OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2
-PDK in `$PDK_ROOT`.
+tools/README.rst, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD and
+OpenSTA, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 The test command, which CI runs, is:
 
     make ci
 
-It checks the locked limits, the design description and every testbench run
-(`signoff run signoff/bmr.toml -j 4 --only lock,design,bench,mutants`), runs the
-reference model's self-test, builds the full design through routing to the
-GDS, runs
-`signoff run --early` on the placed DEF, holds the placed design to the
-floorplan and scan targets, proves the placed netlist equal to the RTL, measures the share of gated
-flops, simulates the reset of the control outputs in four states and a scan
-shift through every chain, and fails on negative placement slack that
-signoff/pending does not list, and on routed slack or router DRC markers
-that it does not list.
+It runs the reference model's self-test and the sign-off's lock, design,
+bench, coverage and mutant checks, builds the full design to the GDS, and
+runs the sign-off's early checks on the placed DEF and its placement, macro,
+grid, routing, antenna, structure and crossing checks on the routed block.
+Around these it runs the project's own checks: the floorplan and scan
+targets, equivalence of the placed and the final netlist with the RTL, the
+share of gated flops, the four-state reset check, the scan shift, the BIST
+run and the IDCODE read on the final netlist, clock skew and insertion
+delay, utilization, the idle and half-load power ratios, the supply taps,
+and slack after placement and routing that signoff/pending does not list.
+
+`make signoff` rebuilds every stage, writes the hand-off views and the
+pictures, runs the own checks and the full sign-off (about an hour with 31
+GB), and draws the IR map. `make handoff` writes the views for chip
+integration into build/handoff/: the GDS, a LEF abstract, Liberty at the
+slow, typical and fast corners (each written in a session of its own),
+the netlist, the SPEF of the nominal extraction and the SDC of each mode.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final` (the GDS), and
-`make sim TEST=name` for one testbench run in the simulator.
+`make route`, `make final` (the GDS), `make sim TEST=name` for one testbench
+run in the simulator, and each own check by name (scripts/README.rst). A
+stage runs again when the digest of its inputs changes, the thread count
+(THREADS, 4 by default) included, so every target should be run with the
+same THREADS.
 
 ## Layout of the repository
 
@@ -72,11 +110,11 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | self-checking testbench and its reference package |
 | model/ | bit-exact reference model and the vector generator |
-| tests/cases/ | generated vectors and the bad floorplan input |
+| tests/cases/ | generated vectors and the bad inputs of the own checks |
 | constraints/ | SDC for the modes func, capture, shift and bist |
-| flow/ | floorplan, macro, pin, grid, scan and placement scripts |
+| flow/ | floorplan, macro, pin, grid, scan, clock, routing, picture and hand-off scripts |
 | tools/ | synthesis script, tool commands, tool versions |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits, open items |
 | doc/ | specification, interface, microarchitecture, review |
-| runs/ | run table, run records, pictures |
+| runs/ | run table, run records, pictures, recorded sign-off figures |
