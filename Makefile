@@ -249,4 +249,4 @@ include scripts/netsim.mk scripts/layout_checks.mk scripts/power.mk
 # the final netlist against the RTL, with scan held off
 .PHONY: final-equivalence
 final-equivalence: $(FINAL_NETLIST) $(BUILD)/synth.v
-	EQCHECK_WORK=build/eqcheck_final $(call equivalence,$(FINAL_NETLIST),$(BUILD)/hints)
+	$(call final_equivalence,$(FINAL_NETLIST),$(BUILD)/hints)
