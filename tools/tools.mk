@@ -33,6 +33,10 @@ simulate_check = $(POPPY) sim --threads $(SIM_CHECK_THREADS) --build-threads $(S
 # testbench top $(1) in file $(2) on the RTL of tb/sim.f
 simulate_rtl = $(simulate_check) -f tb/sim.f $(2) --top $(1)
 
+# the functional bench bmr_tb on the RTL with a second top $(1) from file $(2),
+# macros $(3) (NAME=VALUE each) and plusargs $(4)
+simulate_bench_probe = $(simulate_check) -f tb/sim.f $(2) $(addprefix -D,$(3)) --top bmr_tb --top $(1) $(4)
+
 # testbench top $(1) in file $(2) on netlist $(3), cells without timing, plusargs $(4)
 simulate_netlist = $(simulate_check) -DFUNCTIONAL --timescale 1ns/1ps -nospecify \
 	$(3) $(NETLIST_MODELS) $(2) --top $(1) $(4)
