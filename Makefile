@@ -121,7 +121,7 @@ $(BUILD)/place.v: $(BUILD)/place.def
 	$(call write_netlist,$(RESULTS)/3_place.odb,$@)
 
 # checks that CI runs on every landing
-ci: model-check bench-check place early floorplan-check equivalence slack-check gating-check x-check scan-check final route-check \
+ci: model-check bench-check place early floorplan-check equivalence slack-check gating-check x-check scan-check reset-hold-check final route-check \
 	final-checks final-equivalence clock-check utilization-check power-check power-taps-check layout-signoff
 
 model-check:
@@ -172,6 +172,28 @@ scan-check: $(CHECK_NETLIST)
 	$(call simulate_netlist,scan_shift_tb,tb/scan_shift_tb.sv,$(CHECK_NETLIST),+scan_flops=$$(grep -cE '^ *sg13g2_sdf' $(CHECK_NETLIST))) \
 		2>&1 | tee $(CHECK_LOGS)/scan_shift.log
 	grep -q '^SCAN SHIFT PASS' $(CHECK_LOGS)/scan_shift.log
+
+# Every run of the functional bench in four states with one register held
+# as if it had no reset (tb/reset_hold_probe.sv): each run must pass with no
+# unknown control output. It stands in for the sign-off's set-aside proof of
+# the mutant that drops the reset of u_phase_hist.target, which does not end
+# within that proof's CPU limit (signoff/pending, mutants).
+HOLD_REG ?= u_phase_hist.target
+HOLD_RESET ?= $(basename $(HOLD_REG)).rst_n
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+.PHONY: reset-hold-check
+reset-hold-check:
+	@test -n "$(BENCH_RUNS)" || { echo "RESET HOLD FAIL: no bench runs in design.json"; exit 1; }
+	mkdir -p $(CHECK_LOGS)/reset_hold
+	set -e; for run in $(BENCH_RUNS); do \
+		log=$(CHECK_LOGS)/reset_hold/$${run#+test=}.log; \
+		$(call simulate_bench_probe,reset_hold_probe,tb/reset_hold_probe.sv,HOLD_REG=bmr_tb.dut.$(HOLD_REG) \
+			HOLD_RESET=bmr_tb.dut.$(HOLD_RESET),$$run) > $$log 2>&1 || { tail -5 $$log; echo "RESET HOLD FAIL: $$run"; exit 1; }; \
+		grep -q '^BENCH PASS' $$log && grep -q '^RESET HOLD PROBE' $$log && ! grep -q 'RESET HOLD FAIL' $$log \
+			|| { echo "RESET HOLD FAIL: $$run"; exit 1; }; \
+		echo "$$run: $$(grep '^RESET HOLD PROBE' $$log)"; \
+	done
+	@echo "RESET HOLD PASS: $(HOLD_REG) without its reset, $(words $(BENCH_RUNS)) runs"
 
 # slack at both corners after routing
 route-check: $(REPORTS)/route/fast/setup.rpt $(BUILD)/final.gds
@@ -228,7 +250,7 @@ $(PICTURES)/congestion.png: $(BUILD)/cts.def flow/congestion_picture.tcl flow/ro
 	TREE_DEF=$(BUILD)/cts.def PICTURE_DIR=$(@D) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/congestion_picture.tcl
 
 # every stage from synthesis, the views, the own scripts and the full sign-off
-own-checks: final-checks final-equivalence clock-check utilization-check power-check power-taps-check
+own-checks: final-checks final-equivalence clock-check utilization-check power-check power-taps-check reset-hold-check
 
 signoff: final handoff routed-pictures own-checks
 	signoff run signoff/bmr.toml
