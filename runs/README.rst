@@ -180,6 +180,26 @@ global route after placement. Area is placed standard cells, macros apart.
      -
      -
      - m1_mutants.rst
+   * - m2
+     - LANES 12, RTL freeze
+     - mutants, and a by-hand run of the set-aside analysis
+     -
+     -
+     -
+     -
+     -
+     -
+     - m2_mutants.rst
+   * - f4
+     - LANES 12, RTL freeze
+     - full sign-off of r7, mutants pending
+     - +0.237 (sign-off, all modes)
+     - 0
+     - +0.097 (sign-off, all modes)
+     -
+     - 0 (sign-off, f4)
+     - 1.782
+     - f4_signoff.rst
 
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the
@@ -188,6 +208,6 @@ lane band).
 Pictures of run r7: layout.png and layout_small.png (the routed block),
 congestion.png (a global route of its tree's database, which r7 shares
 with r6, by OpenROAD with the flow's layer settings) and ir_map.png (static drop at 1.25 times full load,
-from the IR check of run f3). signoff.csv holds the figures of run f3,
-written by ``signoff run --record``.
+from the IR check of run f3). signoff.csv holds the figures of runs f3 and
+f4, which were equal, written by ``signoff run --record``.
 
