@@ -39,12 +39,6 @@ to_ns = "power_end_ns"
 sources.VDD = [["TopMetal1", 515.080, 13.120], ["TopMetal1", 1497.880, 13.120], ["TopMetal1", 2480.680, 13.120], ["TopMetal2", 12.580, 440.740], ["TopMetal2", 12.580, 1423.540]]
 sources.VSS = [["TopMetal1", 477.280, 13.120], ["TopMetal1", 1460.080, 12.710], ["TopMetal1", 2518.480, 13.120], ["TopMetal2", 12.580, 478.540], ["TopMetal2", 12.580, 1385.740]]
 
-# outline at RTL freeze, 62% of the L's core with the routed cell area
-[[goal]]
-figure = "die_area_um2"
-min = 5553000
-max = 5553100
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
