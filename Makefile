@@ -213,30 +213,6 @@ $(BUILD)/final.def: $(BUILD)/final.gds ;
 $(BUILD)/final.spef: $(BUILD)/final.gds
 	cp $(RESULTS)/6_final.spef $@
 
-# views for chip integration, one corner a session
-HANDOFF := build/handoff
-MODES := func capture shift bist
-.PHONY: handoff signoff own-checks
-handoff: $(HANDOFF)/bmr.gds $(foreach corner,slow typ fast,$(HANDOFF)/bmr_$(corner).lib) \
-	$(foreach mode,$(MODES),$(HANDOFF)/bmr_$(mode).sdc)
-
-$(HANDOFF)/bmr.gds: $(BUILD)/final.gds
-	mkdir -p $(@D)
-	cp $< $@
-
-# LEF, SPEF and netlist come from the slow corner's session
-$(HANDOFF)/bmr_slow.lib: $(BUILD)/final.gds
-	mkdir -p $(@D)
-	$(call handoff_views,slow,func,all)
-
-$(HANDOFF)/bmr_typ.lib $(HANDOFF)/bmr_fast.lib: $(HANDOFF)/bmr_%.lib: $(BUILD)/final.gds
-	mkdir -p $(@D)
-	$(call handoff_views,$*,func,liberty)
-
-$(HANDOFF)/bmr_%.sdc: $(BUILD)/final.gds
-	mkdir -p $(@D)
-	$(call handoff_views,slow,$*,constraints)
-
 # routed layout, and the congestion of a global route of the tree's database
 .PHONY: routed-pictures
 routed-pictures: $(PICTURES)/layout.png $(PICTURES)/congestion.png
@@ -265,8 +241,8 @@ ir-map:
 	python3 scripts/ir_map.py $(IR_RESULTS) --supply 1.2 --load 1.25 --limit-pct 2 \
 		--png $(CHECK_LOGS)/final/ir_map.png --report $(CHECK_LOGS)/final/ir_map.txt
 
-# own checks of the routed block
-include scripts/netsim.mk scripts/layout_checks.mk scripts/power.mk
+# own checks of the routed block, and the hand-off views
+include scripts/netsim.mk scripts/layout_checks.mk scripts/power.mk scripts/handoff.mk
 
 # the final netlist against the RTL, with scan held off
 .PHONY: final-equivalence
