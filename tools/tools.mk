@@ -7,9 +7,14 @@ THREADS ?= 4
 synthesize = SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
 	$(GATESYN) tools/synth.tcl 2>&1 | tee $(1)/synth.log
 
-# stages of the layout flow, with the router in place of OpenROAD
+# stages of the layout flow, with the router in place of OpenROAD, the
+# options of its tree builder, and its own repair on extracted wires after
+# detailed routing. CTS_ARGS reaches the flow unexpanded, because its values
+# come from flow/config.mk.
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(LAYOUT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) $(1)
+	WORK_HOME=$(CURDIR)/$(LAYOUT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	CTS_ARGS="-sink_clustering_size \$$(CTS_CLUSTER_SIZE) -max_skew \$$(CTS_MAX_SKEW) -latency_as_skew" \
+	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl $(1)
 
 # DEF of database $(1) as $(2)
 write_def = DATABASE=$(1) DEF_FILE=$(2) $(LAYPNR) -exit flow/write_def.tcl
