@@ -14,7 +14,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOORPLAN_SCRIPTS := flow/config.mk $(addprefix flow/,outline.tcl floorplan.tcl scan_nets.tcl scan_swap.tcl macros.tcl read_registers.tcl rows.tcl tracks.tcl routing.tcl pdn.tcl write_def.tcl)
 PLACE_SCRIPTS := $(addprefix flow/,scan_stitch.tcl pins.tcl place_repair.tcl)
 CTS_SCRIPTS := $(addprefix flow/,clock_tree.tcl cts_repair.tcl)
-ROUTE_SCRIPTS := $(addprefix flow/,global_route.tcl route_repair.tcl)
+ROUTE_SCRIPTS := flow/global_route.tcl tools/route_repair.tcl
 
 TEST ?= regs
 SEED ?= 1

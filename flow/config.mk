@@ -45,8 +45,9 @@ export SKIP_PIN_SWAP = 1
 # clock tree
 # IHP's fanout limit of 8 binds the tree too. The tree builder spends skew on
 # setup unless bounded, and port budgets allow about 0.3 ns about the mean.
+# The tool layer turns the skew bound, in ns, into the tree builder's options.
 export CTS_CLUSTER_SIZE = 8
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.25 -latency_as_skew
+export CTS_MAX_SKEW = 0.25
 export PRE_CTS_TCL = $(LAYOUT_DIR)/clock_tree.tcl
 # SRAM clock pins ahead of their read registers, in ns
 export SRAM_CLOCK_LEAD = -0.4
@@ -63,8 +64,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route.tcl
 # detailed route and fill
 # plain fill cells, without the platform's decaps
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/route_repair.tcl
-# Sign-off times the slow corner at 1.12 times the nominal capacitance that
-# the flow extracts, which cost the routed block 0.29 ns of setup slack.
+# Margins of the repair on extracted wires after detailed routing, whose
+# command the tool layer supplies. Sign-off times the slow corner at 1.12
+# times the nominal capacitance that the flow extracts, which cost the routed
+# block 0.29 ns of setup slack.
 export ROUTED_SETUP_MARGIN = 0.3
 export ROUTED_HOLD_MARGIN = 0.05

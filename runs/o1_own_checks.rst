@@ -73,7 +73,7 @@ next layout change, and needs a new sign-off run.
 
 The equivalence check of the final netlist found no answer in its hour,
 where the final netlist of run r1 had been proved in 75 s. The router's
-repair had rebuilt 1,761 logic cones over three stages (RSZ-9903), which the
+repair had rebuilt 1,761 logic cones over three stages, which the
 check must then prove anew. The flow now keeps the logic as synthesized
 (SKIP_PIN_SWAP, ``-skip_pin_swap``), and a trial build of the same commit
 was proved equal in 74 s. That layout is run r6, signed off as run f2.

@@ -7,12 +7,11 @@ to scan flops, stitched into 16 chains and placed with repair, all by
 ``make place`` with 4 threads. A rebuild from an empty build folder took
 about two minutes and gave the same figures.
 
-.. code-block:: text
-
-   worst slack max -0.115
-   tns max -1.246
-   Design area 2700471 um^2 47% utilization.
-   [INFO GRT-9038] Overflow: 128 tracks on 124 gcell edges, 0 edges short of tracks.
+The placement report gave a setup WNS of -0.115 ns and a TNS of -1.246 ns,
+and a design area of 2,700,471 um2 at 47% utilization. The first global
+route of the placed design overflowed by 128 tracks on 124 gcell edges,
+with no edge short of tracks. The router's own lines are quoted in the tool
+layer's log excerpts (section Run p3, placement).
 
 The 47% is taken over the bounding box. Over the L, cells and macros take
 57.6% of the core (floorplan check). The worst paths run from a group

@@ -16,11 +16,22 @@ channel beside the current row (x 0 to 65 um, y 619 to 742 um). The nets
 through it were mostly ``u_egress`` and ``out_tdata``: egress logic had
 spread down the channel beside the output pins.
 
-.. code-block:: text
+.. list-table:: Global route of run r2
+   :header-rows: 1
 
-   [INFO GRT-9011] Tightest area (446.4, 705.6) (475.2, 734.4) um: 121% of
-   what detailed routing can fill; 1.0% of the die is above 100%.
-   Metal2          780307        142434           18.25%             0 /  1 / 25
+   * - Figure
+     - Value
+   * - Metal2 demand and resource
+     - 142,434 of 780,307 tracks (18.25%)
+   * - Metal2 overflow
+     - 25 tracks in all, at most 1 on one gcell edge
+   * - tightest area
+     - (446.4, 705.6) to (475.2, 734.4) um, at 121% of what detailed routing can fill
+   * - share of the die above 100%
+     - 1.0%
+
+The router's own lines are quoted in the tool layer's log excerpts (section
+Run r2, global route).
 
 Run r3 cut the middle gap to 240 um, which gave 70 um at each side, and
 the west channel cleared. Five single tracks remained, in the 20 um gaps

@@ -4,14 +4,9 @@ Runs r6, f2 and o2: repair that keeps the synthesized logic
 Run o1 found that the equivalence check of the final netlist of run r5
 with the RTL gave no answer in its 3,600 s budget (exit 2). The final
 netlist of run r1 had been proved in 75 s. In r5 the router's repair had
-rebuilt logic cones after placement, after the tree and at global routing:
-
-.. code-block:: text
-
-   [INFO RSZ-0043] Swapped pins on 298 instances.
-   [INFO RSZ-9903] Rebuilt 728 cones of logic; equivalence checks take longer
-   for it (seconds to many minutes, most at top effort). -skip_pin_swap keeps
-   logic and pin order as they are.
+rebuilt logic cones after placement, after the tree and at global routing.
+One of these repairs alone swapped pins on 298 instances and rebuilt 728
+cones (the tool layer's log excerpts, section Run r5, repair).
 
 Run r6 is the same RTL and floorplan with SKIP_PIN_SWAP set for the flow's
 repair and ``-skip_pin_swap`` on the repair after placement, so that repair
@@ -83,7 +78,7 @@ flow's own report, on a buffer of drive 1 that loads 244 fF (1.54 ns slew)
 and an o21ai_1 that loads 153 fF (2.27 ns slew). The sign-off's 12% more
 capacitance on such weak drivers took 0.56 ns. The repair on extracted
 wires now puts 12% more wire capacitance on paths near its target
-(``-fill_share 0.012``) and keeps the logic as synthesized, and the layout
+and keeps the logic as synthesized, and the layout
 is built again as run r7 from the tree's database.
 
 Before f2 stopped, run o2 repeated every own check of run o1 on r6 with 4 threads: the

@@ -3,16 +3,43 @@ Runs r7, f3 and o3: the signed-off layout
 
 Run r7 is run r6 routed again from the tree's database, with the repair on
 extracted wires putting 12% more wire capacitance on paths near its target
-(``-fill_share 0.012``) and keeping the synthesized logic
-(``-repair_args -skip_pin_swap``). The flow's repair log reads:
+and keeping the synthesized logic. The repair's rounds in the detailed
+route log are below, and the router's own lines are quoted in the tool
+layer's log excerpts (section Run r7, detailed route).
 
-.. code-block:: text
+.. list-table:: Repair on extracted wires, run r7
+   :header-rows: 1
 
-   [INFO RCX-0910] Routed: setup slack -0.745, total -5.529, hold slack 0.047, pins at or over limits 39.
-   [INFO RCX-0911] Round 1 kept: setup slack 0.260, total 0.000, hold slack 0.106, pins at or over limits 0.
-   [INFO RCX-0918] With 12 % on capacitance for fill: setup slack 0.062, total 0.000, hold slack 0.106, pins at or over limits 0.
-   [INFO RCX-0911] Round 2 kept: setup slack 0.233, total 0.000, hold slack 0.106, pins at or over limits 0.
-   [INFO RCX-0912] Round 3 undone: too little gain.
+   * - Step
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Pins at or over limits
+   * - after detailed routing
+     - -0.745
+     - -5.529
+     - +0.047
+     - 39
+   * - round 1, kept
+     - +0.260
+     - 0
+     - +0.106
+     - 0
+   * - round 1, with 12% more wire capacitance
+     - +0.062
+     - 0
+     - +0.106
+     - 0
+   * - round 2, kept
+     - +0.233
+     - 0
+     - +0.106
+     - 0
+   * - round 3
+     - undone, too little gain
+     -
+     -
+     -
 
 The sign-off's slack and electrical checks alone (``--only
 slack,electrical``) then passed with setup +0.237 ns and hold +0.097 ns,
