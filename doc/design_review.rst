@@ -5,15 +5,19 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below came with a failing case, and
 each was accepted and fixed in the plan. A second set of cases was found by
 reading the plan and the requirements, with nothing run, and is listed after
-the first. The last column names the test or run that must show the fix. A
-cover marked open has not been run yet.
+the first. The last column names the test that must show the fix and the
+latest run whose record shows it. Run f4 is the full sign-off of layout r7,
+whose bench check passed all twelve runs of the testbench (17 of 17 items),
+and run o3 is the project's own checks on the same layout. The CI build of
+the same commit, which ran beside f4, passed and ended with the final DEF of
+r7. A cover that no record shows is marked open, with the reason.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 8 30 16
+   :widths: 5 33 7 25 30
 
    * - Id
      - Failing case
@@ -30,7 +34,8 @@ First review
        two histograms used by alternate pairs. The interval is 828 cycles at
        8 lanes and 593 at 12. LANES is one of 4, 5, 6, 8 and 12.
      - bench run workload (pair_cycles, latency_cycles against the goals,
-       five pairs back to back checked beat by beat)
+       five pairs back to back checked beat by beat), passed in run f4 with
+       632 cycles a pair and 981 cycles of latency against 912 and 1,194
    * - R2
      - The macro regions did not fit: two histogram rows need 314 um in a
        300 um band, the reference row left no gap for its pins, and stacked
@@ -40,9 +45,13 @@ First review
      - Rows along the outline face inward, facing rows have their logic
        between them, no pin edge faces a channel under 80 um, and every
        position is computed from the outline.
-     - the floorplan check of macro orientation, channels and pin sides
-       (passes on run p3); a global route without overflow (open: 128
-       tracks after placement in run p3)
+     - the floorplan check of macro orientation, channels and pin sides,
+       23 of 23 in run p3 and passed in the CI build beside run f4. A global
+       route without overflow is open, because no layout at the frozen
+       width of 2,980 um has reached it. The global route of run r6,
+       which layout r7 shares, left 6 single tracks at SRAM edges (128 in
+       run p3, 3 in run r5). The detailed router resolved them, and the
+       routing check of run f4 found no violation, open or short.
    * - R3
      - One register set switched when the next pair entered correlate. A
        mode write at cycle 1,000 took effect at 1,600, in the middle of the
@@ -51,7 +60,7 @@ First review
      - Each slot copies mode and window when it enters correlate, and every
        later role and the record read that copy.
      - bench run regs (writes while pairs are in flight, each pair checked
-       with the settings it took)
+       with the settings it took), passed in run f4
    * - R4
      - A BIST start during traffic raised BIST_EN while ingest wrote, broke
        the macros' rule around BIST_EN, dropped the rest of the A-line and
@@ -62,8 +71,10 @@ First review
        it is pending, MEN and BIST_MEN are low a cycle either side of a
        BIST_EN change, the histograms are cleared and the slots emptied
        after the run, and the start path is always clocked.
-     - bench run bist (from idle and mid-traffic, then checked pairs);
-       BIST and IDCODE simulation of the final netlist (open)
+     - bench run bist (from idle and mid-traffic, then checked pairs),
+       passed in run f4. BIST and IDCODE simulation of the final netlist of
+       layout r7, passed in run o3 without timing and with March C- on
+       all-zero and all-one words only.
    * - R5
      - The only sustained workload ran with inputs always ready, 1.7 to 1.9
        times full load. A half-load ratio of 62.5% (a failure) read 41%,
@@ -72,8 +83,9 @@ First review
      - Power is measured over a window paced at 1,600 cycles a pair, half
        load at 3,200 and idle with no A-lines. Throughput comes from a
        separate unpaced part.
-     - bench runs workload, halfload and idle; the power ratio script on the
-       final netlist (open)
+     - bench runs workload, halfload and idle, passed in run f4. The power
+       ratio script on the final netlist of layout r7 gave idle 6.2% and
+       half load 51.5% of 64.54 mW in run o3, against 15% and 60%.
    * - R6
      - The SRAM read margin was taken at the smallest slew and load and a
        plain flop (0.4 ns). At 0.19 ns clock slew with a scan flop it is
@@ -83,7 +95,11 @@ First review
      - DOUT goes straight to D, the test value enters by the scan input, and
        the macro clock pins are fed about 0.4 ns early on their own branch.
      - slow-corner timing of every DOUT path by group: +0.194 ns after
-       placement in run p3; after routing (open)
+       placement in run p3. After routing, the slack check of run f4 met
+       setup at every endpoint in every mode, worst +0.237 ns at the slow
+       corner, so no DOUT path has less. A figure by group after routing
+       was not recorded. The SRAM clock lead of layout r7 is 0.349 to
+       0.467 ns (run o3).
    * - R7
      - trst_n released through a two-flop synchronizer held the TAP in
        Test-Logic-Reset for two TCK edges, so the usual sequence 0, 1, 0, 0
@@ -91,16 +107,18 @@ First review
      - medium
      - trst_n acts on the controller directly, on assertion and release,
        with TMS high at release.
-     - bench run tap (IDCODE from the first TCK edge after trst_n); the same
-       on the final netlist (open)
+     - bench run tap (IDCODE from the first TCK edge after trst_n), passed
+       in run f4. The same on the final netlist of layout r7 passed in run
+       o3.
    * - R8
      - The peak search adds the two banks. With magnitudes up to 2^24, a bin
        of 129 + 128 maximal pixels wraps at 32 bits and loses to a bin of 10
        pixels.
      - low
      - Magnitudes are truncated to 23 bits, so 512 of them fit 32 bits.
-     - bench run hist (near-maximal magnitudes split across both banks);
-       the reference model's range check
+     - bench run hist (near-maximal magnitudes split across both banks),
+       passed in run f4. The reference model's range check is part of its
+       self-test, which passed in the CI build beside run f4.
    * - R9
      - The lane region held the lanes at 74% at 8 lanes and over 100% at 11,
        before read registers and broadcast stages, while 0.5 mm2 beside it
@@ -108,15 +126,18 @@ First review
      - medium
      - The lane band takes the full width, about 1.5 mm2, enough for 12
        lanes.
-     - placement density of the lane band in runs/ (run p3); congestion
-       after the clock tree (open)
+     - placement density of the lane band, in the pictures of run p3.
+       For congestion after the clock tree, the global route of run r6's
+       tree, which layout r7 shares, left 6 tracks of overflow, all single
+       tracks at SRAM edges, which the detailed router resolved. The
+       congestion picture of run r7 shows that route.
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 8 30 16
+   :widths: 5 33 7 25 30
 
    * - Id
      - Failing case
@@ -132,7 +153,7 @@ Second review
        sources to restart at beat 0 of the same pair. This is a rule of the
        interface, stated with the reset's effect.
      - bench run resets (rst_n with the streams at different beats, then
-       restarted sources and checked pairs)
+       restarted sources and checked pairs), passed in run f4
    * - S2
      - A BIST start while only the current stream had begun a pair closed
        the reference stream at its A-line boundary, so the pair never
@@ -140,7 +161,8 @@ Second review
      - high
      - Admission closes by pair. A pair that has accepted a beat on either
        stream is filled in full before the BIST runs.
-     - bench run bist (start while one stream has begun a pair)
+     - bench run bist (start while one stream has begun a pair), passed in
+       run f4
    * - S3
      - Asynchronous reset of one domain reached the held address, data and
        write flops of a transfer at different times, or cleared read data
@@ -149,7 +171,8 @@ Second review
      - Address, write flag and write data are sampled from the held pins on
        the synchronized request edge, the read data flop in ``clk`` has no
        reset, and only the handshake control is reset.
-     - bench run resets (reg_rst_n and rst_n in each cycle of a transfer)
+     - bench run resets (reg_rst_n and rst_n in each cycle of a transfer),
+       passed in run f4
    * - S4
      - A pair in shift-only mode filled no histogram, so the one that the
        previous pair used was never cleared and the next full-mode pair
@@ -157,4 +180,5 @@ Second review
      - medium
      - Every pair fills its histogram whatever its mode, and each histogram
        role clears the other histogram.
-     - bench run regs (full, shift only, full on consecutive pairs)
+     - bench run regs (full, shift only, full on consecutive pairs), passed
+       in run f4

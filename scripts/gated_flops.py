@@ -137,9 +137,9 @@ def check(path):
     try:
         inputs, instances, aliases = read_netlist(path)
     except NetlistError as error:
-        return [(False, "read", str(error))]
+        return [], [(False, "read", str(error))]
     except (IndexError, UnicodeDecodeError) as error:
-        return [(False, "read", f"cannot parse the netlist: {error}")]
+        return [], [(False, "read", f"cannot parse the netlist: {error}")]
 
     drivers = {}
     for cell, name, pins in instances:
@@ -166,21 +166,24 @@ def check(path):
         total, behind = counts.get(root, (0, 0))
         counts[root] = (total + 1, behind + gated)
 
-    for port in CLOCK_PORTS:
-        total, behind = counts.get(port, (0, 0))
-        share = 100.0 * behind / total if total else 0.0
-        text = f"{behind} of {total} flops of {port} behind a clock gate ({share:.1f}%)"
-        if port == "clk":
-            ok = total > 0 and share >= MINIMUM_SHARE
-            results.append((ok, "gated flops clk", f"{text}, at least {MINIMUM_SHARE:.0f}% required"))
-        else:
-            results.append((True, f"gated flops {port}", text))
-
+    # per clock, for information
     flops = sum(total for total, _ in counts.values()) + len(untraced)
     behind = sum(gated for _, gated in counts.values())
+    rows = [(port, *counts.get(port, (0, 0))) for port in CLOCK_PORTS]
+    if untraced:
+        rows.append(("untraced", len(untraced), 0))
+    rows.append(("all", flops, behind))
+    table = [f"{'clock':<8} {'flops':>6} {'gated':>6} {'share':>7}"]
+    for port, total, gated in rows:
+        share = f"{100.0 * gated / total:.1f}%" if total else "-"
+        table.append(f"{port:<8} {total:>6} {gated:>6} {share:>7}")
+
+    # the target counts every flop of the block, untraced ones as ungated
     share = 100.0 * behind / flops if flops else 0.0
-    text = f"{flops} flops, {behind} behind a clock gate ({share:.1f}%), {gates} clock gates"
-    results.append((flops > 0, "flops", text))
+    ok = flops > 0 and share >= MINIMUM_SHARE
+    text = (f"{behind} of {flops} flops behind a clock gate ({share:.2f}%), "
+            f"at least {MINIMUM_SHARE:.0f}% required, {gates} clock gates")
+    results.append((ok, "gated flops", text))
 
     if untraced:
         listed = ", ".join(untraced[:5])
@@ -189,7 +192,7 @@ def check(path):
         results.append((False, "clock roots", f"{len(untraced)} flops not traced to {', '.join(CLOCK_PORTS)}: {listed}"))
     else:
         results.append((True, "clock roots", f"every flop traced to {', '.join(CLOCK_PORTS)}"))
-    return results
+    return table, results
 
 
 def main(paths):
@@ -198,7 +201,11 @@ def main(paths):
         return 1
     failed = 0
     for path in paths:
-        for ok, name, text in check(path):
+        table, results = check(path)
+        if table:
+            print(f"{path}:")
+            print("\n".join("  " + line for line in table))
+        for ok, name, text in results:
             print(f"{'PASS' if ok else 'FAIL'} {name}: {text} [{path}]")
             failed += not ok
     print(f"gated flops: {failed} failed")
