@@ -1,0 +1,904 @@
+Integration
+===========
+
+``bmr`` is the bulk-motion registration block of the OCT angiography
+processor. It takes the current A-line from the FFT engine and the reference
+A-line from the frame-store controller, measures and removes the axial shift
+and bulk phase between them, and sends the corrected pair to the angiography
+stage. It is a flat hard block in IHP SG13G2 with 16 SRAM macros, clocked at
+160 MHz at the slow corner (1.08 V, 125 C). Its outline is an L, and the FFT
+engine is placed in the notch of the L, next to the current stream pins.
+
+This manual gives what the chip needs to place, connect, time and finish the
+block. The delivered layout is that of run r7, which run f4 took through the full
+sign-off in every mode and corner. The sign-off ended open on one item, the
+mutant check (Open items). Behaviour at the ports is defined in the
+interface description and the specification.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/``. Each Liberty view
+is written in a session of its own, so that no corner takes another's
+delays. The GDS, LEF, Liberty, SDC, netlist and SPEF of layout r7 were
+written in run o3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``bmr.gds``
+     - layout, merged with the cells' and the SRAMs' layouts
+   * - ``bmr.lef``
+     - abstract: bounding box, pins with antenna data, obstructions
+   * - ``bmr_slow.lib``, ``bmr_typ.lib``, ``bmr_fast.lib``
+     - timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+       fast (1.32 V, -40 C) corners, written with the constraints of mode
+       func and without the port drivers
+   * - ``bmr_func.sdc``, ``bmr_capture.sdc``, ``bmr_shift.sdc``,
+       ``bmr_bist.sdc``
+     - constraints of each mode on the built clock tree, without the port
+       drivers
+   * - ``bmr.v``
+     - netlist of the final database, without fill and antenna cells
+   * - ``bmr.spef``
+     - parasitics of the nominal extraction
+   * - ``bmr.def``
+     - routed design with its placement, wires and supply grid
+   * - ``bmr.odb``
+     - the router's database of the final stage, for the router itself
+       (other tools read ``bmr.def``)
+   * - ``MANIFEST``
+     - every file above with its SHA-256 checksum
+
+Sign-off times the slow corner with 1.12 times the wire capacitance of the
+nominal extraction.
+
+Outline
+-------
+
+The die is the L polygon itself. Its corners, read from the DIEAREA of the
+final DEF of layout r7, are given counterclockwise from the origin.
+
+.. list-table:: Corners of the die
+   :header-rows: 1
+
+   * - Corner
+     - x (um)
+     - y (um)
+   * - south-west
+     - 0.00
+     - 0.00
+   * - south-east
+     - 2,979.84
+     - 0.00
+   * - east end of the notch's south side
+     - 2,979.84
+     - 1,024.38
+   * - inner corner of the notch
+     - 1,788.00
+     - 1,024.38
+   * - north end of the notch's west side
+     - 1,788.00
+     - 1,863.54
+   * - north-west
+     - 0.00
+     - 1,863.54
+
+The bounding box is 2,979.84 by 1,863.54 um (5,553,051 um2), and the L
+covers 4,552,907 um2. The notch takes x from 1,788.00 to 2,979.84 um and y
+from 1,024.38 to 1,863.54 um, 0.4 of the width by 0.45 of the height. The FFT
+engine faces the block across two edges: the notch's west side (x =
+1,788.00 um), which carries the current stream pins, and the notch's south
+side (y = 1,024.38 um), which carries no pins.
+
+The core lies 10.08 um inside the die at the west and east edges and
+11.34 um inside at the south and north edges, from (10.08, 11.34) to
+(2,969.76, 1,852.20) um with its notch from (1,777.92, 1,013.04) um. Between
+the core and the die edge there are only the signal pins and the ends of the
+supply straps, where the ring's taps land.
+
+.. list-table:: Keep-outs for the top
+   :header-rows: 1
+
+   * - Area
+     - Layers
+     - Rule
+   * - the L
+     - every layer up to TopMetal2
+     - No top-level cell or wire. The block routes signals on Metal2 to
+       Metal5 and its supply on Metal1, Metal5, TopMetal1 and TopMetal2 over
+       the whole L. Metal fill is left to the chip (What the chip
+       completes).
+   * - the notch
+     - all
+     - Free for the FFT engine. The GDS of layout r7 has no shape in it, and
+       its prBoundary (189/4) is the L polygon (read with KLayout for this
+       manual).
+   * - the margin between the die edge and the core
+     - all
+     - Holds only the signal pins. The chip ring reaches across it to the
+       supply taps on the ends of the straps (Power).
+
+The LEF abstract does not follow the L. It gives the bounding box as its
+SIZE and obstructs every layer from GatPoly to TopMetal2 over the whole box,
+the notch included (views of run o3). A top that places the FFT engine in
+the notch from this LEF must first cut the obstructions down to the L (two
+rectangles, x 0 to 1,788.00 um over the full height and x 1,788.00 to
+2,979.84 um up to y = 1,024.38 um).
+
+Pins
+----
+
+Every signal pin is a rectangle 1.00 um deep and 0.20 um wide with its
+outer edge on the die edge, on Metal3 on the vertical edges and on Metal2 on
+the south edge. The west edge of the north arm has no pins, because the
+histogram SRAMs lie against it. The current stream pins are reached from the
+notch, at x above 1,788.00 um.
+
+The tables below are the output of ``scripts/pin_table.py`` on the final
+DEF of layout r7 (``build/bmr/final.def``). Positions are pin centres along
+the edge. The script groups the pins by interface, and the clock and reset
+of the register port and of the test access port are counted in those
+interfaces.
+
+.. list-table:: Signal pins
+   :header-rows: 1
+   :widths: 16 6 16 10 22 10 14
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layer
+     - Centres (um)
+     - Pitch (um)
+     - Pin, x by y (um)
+   * - current stream
+     - 67
+     - west side of the notch
+     - Metal3
+     - y 1,333.08 to 1,554.84
+     - 3.36
+     - 1.00 x 0.20
+   * - reference stream
+     - 67
+     - south edge
+     - Metal2
+     - x 1,410.72 to 1,569.12
+     - 2.40
+     - 0.20 x 1.00
+   * - output stream
+     - 99
+     - west edge
+     - Metal3
+     - y 757.68 to 1,004.64
+     - 2.52
+     - 1.00 x 0.20
+   * - register port
+     - 75
+     - west edge
+     - Metal3
+     - y 379.26 to 628.32
+     - 3.36 to 3.78
+     - 1.00 x 0.20
+   * - clock and reset
+     - 2
+     - west edge
+     - Metal3
+     - y 336.42 to 339.78
+     - 3.36
+     - 1.00 x 0.20
+   * - scan and test
+     - 34
+     - west edge
+     - Metal3
+     - y 170.10 to 280.98
+     - 3.36
+     - 1.00 x 0.20
+   * - test access port
+     - 5
+     - west edge
+     - Metal3
+     - y 631.68 to 645.12
+     - 3.36
+     - 1.00 x 0.20
+
+.. list-table:: Clock and reset pins
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Port
+     - Edge
+     - Layer
+     - Centre (um)
+   * - clk
+     - west edge
+     - Metal3
+     - y 336.42
+   * - rst_n
+     - west edge
+     - Metal3
+     - y 339.78
+   * - reg_clk
+     - west edge
+     - Metal3
+     - y 403.20
+   * - reg_rst_n
+     - west edge
+     - Metal3
+     - y 517.44
+   * - tck
+     - west edge
+     - Metal3
+     - y 631.68
+   * - trst_n
+     - west edge
+     - Metal3
+     - y 645.12
+
+The register port's pitch steps between 3.36 and 3.78 um because each pin
+is rounded to the 0.42 um track. Scan inputs and outputs alternate in the
+scan column (scan_in[0], scan_out[0], scan_in[1] and so on), followed by
+scan_en and test_mode.
+
+Power
+-----
+
+The block has one supply, VDD at 1.20 V nominal, and its ground VSS. Its
+supply pins are the TopMetal1 and TopMetal2 straps of both nets.
+
+.. list-table:: Supply grid of layout r7
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of one net (um)
+     - Extent
+   * - Metal1
+     - east-west
+     - 0.44
+     - 7.56 (rails on every row boundary, VDD and VSS alternating)
+     - rows
+   * - Metal5
+     - east-west
+     - 2.0
+     - 25.2
+     - over each SRAM, across its Metal4 supply pins
+   * - TopMetal1
+     - north-south
+     - 4.0
+     - 75.6, VDD and VSS 37.8 apart
+     - whole L, from the south end of the core
+   * - TopMetal2
+     - east-west
+     - 5.0
+     - 75.6, VDD and VSS 37.8 apart
+     - whole L, from the west end of the core
+
+The chip ring must feed each net at the five taps below, three on the south
+edge and two on the west edge, as the specification's Floorplan section
+places them. They are the power sources of the sign-off configuration and
+the only sources of its IR drop analysis. A south tap lands on the south end
+of a TopMetal1 strap and a west tap on the west end of a TopMetal2 strap.
+The tap points were checked against the routed straps of layout r7 by the
+supply tap check (run o3).
+
+The IR check reports the total power and the current of every grid
+resistor, not the current of each tap. The tap currents below are derived
+from its results of run f4. For each tap, the currents of the grid segments
+that leave its source box (4 by 4 um on TopMetal1, 5 by 5 um on TopMetal2)
+are added. The five taps of each net add up to 53.17 mA (VDD) and 53.19 mA
+(VSS), against 63.8 mW / 1.20 V = 53.17 mA, the full-load power of the same
+run at the typical corner. The split holds for ideal sources at equal
+voltage. With the ring's own resistance the taps nearer the ring's feeds
+will carry more. The current at other corners was not measured.
+
+.. list-table:: Supply taps and their current at full load (run f4)
+   :header-rows: 1
+
+   * - Net
+     - Edge
+     - Layer
+     - Tap (um)
+     - Full load (mA)
+     - 1.25 times full load (mA)
+   * - VDD
+     - south
+     - TopMetal1
+     - 515.080, 13.120
+     - 9.92
+     - 12.39
+   * - VDD
+     - south
+     - TopMetal1
+     - 1,497.880, 13.120
+     - 9.75
+     - 12.19
+   * - VDD
+     - south
+     - TopMetal1
+     - 2,480.680, 13.120
+     - 12.34
+     - 15.43
+   * - VDD
+     - west
+     - TopMetal2
+     - 12.580, 440.740
+     - 9.61
+     - 12.01
+   * - VDD
+     - west
+     - TopMetal2
+     - 12.580, 1,423.540
+     - 11.56
+     - 14.45
+   * - VSS
+     - south
+     - TopMetal1
+     - 477.280, 13.120
+     - 7.91
+     - 9.88
+   * - VSS
+     - south
+     - TopMetal1
+     - 1,460.080, 12.710
+     - 10.60
+     - 13.26
+   * - VSS
+     - south
+     - TopMetal1
+     - 2,518.480, 13.120
+     - 12.49
+     - 15.61
+   * - VSS
+     - west
+     - TopMetal2
+     - 12.580, 478.540
+     - 10.09
+     - 12.61
+   * - VSS
+     - west
+     - TopMetal2
+     - 12.580, 1,385.740
+     - 12.10
+     - 15.12
+
+Full load is the testbench's workload run, one pair every 1,600 clk cycles,
+with activity from a simulation without delays, so glitches are not
+counted. The block's limit on static IR drop is 2% of the supply at 1.25
+times full load, measured from ideal sources at the ten taps. The drop in
+the ring and the pads up to the taps therefore comes on top of the figures
+below and belongs to the chip's own budget.
+
+.. list-table:: IR drop against the block's limit
+   :header-rows: 1
+
+   * - Load
+     - VDD
+     - VSS
+     - Limit
+     - Share of the limit used
+     - Run
+   * - full load
+     - 0.660% (7.92 mV)
+     - 0.615% (7.38 mV)
+     - 1.6%
+     - 41%, 38%
+     - f4
+   * - 1.25 times full load
+     - 0.825% (9.90 mV)
+     - 0.769% (9.23 mV)
+     - 2% (24.0 mV)
+     - 41%, 38%
+     - f4, scaled from its IR check by the IR map (o3 drew the same
+       figures from run f3)
+
+The worst drop lies south of the inner corner of the notch, at
+(1,768.8, 763.6) um (run f4).
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. Each mode holds scan_en
+and test_mode constant by case analysis. Every clock has 0.19 ns of setup
+and 0.05 ns of hold uncertainty, and cell and net delays are derated by 5%
+either way.
+
+.. list-table:: Clock periods by mode (ns)
+   :header-rows: 1
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - clk
+     - reg_clk
+     - tck
+     - Use
+   * - func
+     - 0
+     - 0
+     - 6.25
+     - 40
+     - 50
+     - operation
+   * - capture
+     - 0
+     - 1
+     - 40
+     - 40
+     - 50
+     - scan capture
+   * - shift
+     - 1
+     - 1
+     - 40
+     - 40
+     - 50
+     - scan shift
+   * - bist
+     - 0
+     - 0
+     - 6.25
+     - 40
+     - 50
+     - memory BIST at speed
+
+The clock tree was measured by the clock check of run o3 on layout r7. An
+arrival is the mean of the early and late arrival at a register's clock pin,
+less the time of the clock edge, timed with the constraints of mode func.
+The tree is the same in every mode. These arrivals include the driver that
+the block's own constraints put on every input, which the hand-off views
+leave out.
+
+.. list-table:: Insertion delay and skew (run o3)
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Slow: earliest, mean, latest (ns)
+     - Slow spread (ns)
+     - Fast: earliest, mean, latest (ns)
+     - Fast spread (ns)
+   * - clk flops
+     - 8,619
+     - 2.030, 2.109, 2.232
+     - 0.202
+     - 0.906, 0.948, 1.000
+     - 0.094
+   * - clk SRAM clock pins
+     - 20
+     - 1.657, 1.691, 1.713
+     - 0.057
+     - 0.757, 0.772, 0.788
+     - 0.032
+   * - reg_clk flops
+     - 37
+     - 0.356, 0.357, 0.358
+     - 0.002
+     - 0.150, 0.151, 0.152
+     - 0.002
+   * - tck flops
+     - 53
+     - 0.906, 0.926, 0.941
+     - 0.035
+     - 0.393, 0.400, 0.407
+     - 0.014
+
+The SRAM clock pins lead their read registers by 0.349 to 0.467 ns at the
+slow corner. The chip's tree should deliver clk to the block's pin so that
+the block's mean arrival lines up with the clock at the FFT engine's and the
+other neighbours' registers.
+
+The port budgets count from the clock edge as it arrives at one reference
+register of each clock, the register whose arrival is nearest the mean of
+its clock at every corner. The mode SDC files name these registers in every
+port delay (``-reference_pin``).
+
+.. list-table:: Reference registers
+   :header-rows: 1
+
+   * - Clock
+     - Reference clock pin
+     - Arrival, slow corner, without the port driver (ns)
+   * - clk
+     - ``u_peak_pick.den[34]$_DFFE_PP_/CLK``
+     - 2.023
+   * - reg_clk
+     - ``u_reg_port.reg_ack$_DFF_PP0_/CLK``
+     - 0.277
+   * - tck
+     - ``u_tap.bist_req$_DFF_PN0_/CLK``
+     - 0.878
+
+The arrivals of the reference registers were timed on layout r7 for this
+manual with OpenROAD (final DEF and SPEF, slow corner, mode func, mean of
+early and late). With the port driver they read 2.138, 0.358 and 0.934 ns,
+so the driver adds about 0.11 ns to clk.
+
+The Liberty views carry the insertion delay as clock tree path arcs on clk,
+reg_clk and tck, and these read lower than the timing above. At the slow
+corner with a sharp input edge, clk reads 0.856 ns (minimum) and 1.426 ns
+(maximum), reg_clk 0.247 ns and tck 0.710 and 0.763 ns (views of run o3).
+The difference has not been traced. Until it is, the top's tree should be
+balanced on the arrivals of the clock check and of the reference registers.
+
+Port budgets
+------------
+
+A budget is the part of the period that the top may use outside the block.
+An input with a budget of 2.5 ns must be stable at the pin 2.5 ns after the
+clock edge reaches the reference register. An output with 2.5 ns leaves the
+top 2.5 ns, setup of its capturing register included, before the next edge
+at the reference register. Every minimum delay is 0, so hold is checked as if
+the top's part of each path took no time.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+     - Far end
+   * - cur_tvalid, cur_tdata, cur_tlast in, cur_tready out
+     - clk
+     - 2.5
+     - 2.5
+     - FFT engine, adjacent
+   * - ref_tvalid, ref_tdata, ref_tlast in, ref_tready out
+     - clk
+     - 3.4
+     - 3.4
+     - frame-store controller, across the die
+   * - out_tready in, out_tvalid, out_tdata, out_tuser, out_tlast out
+     - clk
+     - 2.8
+     - 2.8
+     - angiography stage
+   * - reg_req, reg_write, reg_addr, reg_wdata in, reg_ack, reg_rdata out
+     - reg_clk
+     - 20
+     - 20
+     - register master, half the period
+   * - tms, tdi in, tdo out
+     - tck
+     - 10
+     - 10, tdo launched on the falling edge
+     - test controller
+   * - scan_in[0] to [14], scan_out[0] to [14]
+     - clk
+     - 2.5 (func, bist), 16 (capture, shift)
+     - the same
+     - tester, 40% of the clk period
+   * - scan_in[15], scan_out[15]
+     - reg_clk
+     - 16
+     - 16
+     - tester, 40% of the reg_clk period
+
+The budgets hold in every mode. In the block's own timing every input, the
+clocks included, is driven by an ``sg13g2_buf_4`` (pin X), and every output
+drives 20 fF.
+
+The resets carry no budget. Each is bounded from its pin to its loads and has
+no hold check: rst_n to half a clk period (3.125 ns in func and bist, 20 ns
+in capture and shift), reg_rst_n to 20 ns and trst_n to 25 ns. scan_en and
+test_mode are constant in each mode and are not timed. In shift, scan_en
+feeds a buffer tree, and its change between shift and capture is left to
+the tester's timing.
+
+Inside the block the crossings are bounded without hold checks: reg_clk to
+clk by 26.25 ns (the register budget and one clk period), and clk to
+reg_clk, tck to clk and clk to tck by one clk period.
+
+Constraints at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mode SDC files are the block's own constraints. Their clocks are created
+on the block's ports and their port delays stand for the top's logic, so the
+top does not source them as they stand. The Liberty views and the SDC files
+are written without the port drivers, because a timing model counts the
+driver into every arc and the top's real driver would be counted twice.
+
+A top that places the block as a macro reads the Liberty view of each
+corner and times its own paths to and from the block's pins. Its
+constraints must add what the views do not carry:
+
+- clk, reg_clk and tck asynchronous to each other, or the block's bounds on
+  the crossings.
+- The mode's case analysis on scan_en and test_mode.
+- For reg_req, reg_write, reg_addr and reg_wdata, the block's bound of
+  26.25 ns from reg_clk and no hold check. The views give these inputs
+  setup and hold arcs to clk, where the block samples them after the
+  synchronized request.
+- For capture and shift, the netlist, SPEF and mode SDC. The views are
+  written in mode func (bist has the same constraints) and give scan_en and
+  test_mode no arcs.
+
+The tool that writes the Liberty views warned that it leaves out path
+exceptions given with ``-through`` or ``-to``, so a view can be tighter than
+the block's own timing on such paths. A top that times the block flat, from
+``bmr.v`` and ``bmr.spef``, takes the crossing bounds, reset bounds and case
+analysis of the mode's SDC under the block's instance name, and leaves out
+its clocks, port delays, drivers and loads.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Release
+   * - rst_n
+     - clk
+     - 200 ns (32 clk periods)
+     - through a two-flop synchronizer, directly from the pin in capture and
+       shift
+   * - reg_rst_n
+     - reg_clk
+     - 160 ns (4 reg_clk periods)
+     - through a two-flop synchronizer
+   * - trst_n
+     - tck
+     - 50 ns (1 tck period)
+     - directly, with tms held high
+
+Every reset is asserted asynchronously and is active low. The minimum
+lengths count with all three clocks running, because rst_n must last until
+both other domains have seen the clk side's acknowledges fall, and
+reg_rst_n must clear its release synchronizer.
+
+At power-up all three resets are held low until the supply and the clocks
+are stable, and each for at least its minimum length after that. The
+specification sets no order of release, and each reset can be applied alone
+with the effects below. The final netlist was simulated with trst_n,
+reg_rst_n and rst_n released in that order (run o3), and the testbench's
+resets run applies each reset alone during traffic and register transfers
+(sign-off bench check, run f4). After rst_n is released, cur_tready,
+ref_tready and out_tvalid stay low until both histograms have been cleared,
+270 clk cycles or less, and STATUS then reads 0x00000010.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - rst_n
+     - Every pair in flight is dropped and an output A-line ends at once
+       without TLAST. The registers and the sequence count return to their
+       reset values, and a pending or running BIST is abandoned with its
+       result cleared. A register request is not acknowledged during the
+       reset and is carried out after it if reg_req is still high. Both
+       stream sources must restart at beat 0 of the same pair.
+   * - reg_rst_n
+     - reg_ack falls and reg_rdata returns to 0. The clk side finishes a
+       transfer in progress and waits for reg_req to fall, which the master
+       must do in its own reset.
+   * - trst_n
+     - The TAP enters Test-Logic-Reset with IDCODE selected. A BIST run
+       that was started goes on, and its result stays in BIST_RESULT.
+
+Test
+----
+
+.. list-table:: Mode pins
+   :header-rows: 1
+
+   * - Pin
+     - Function
+   * - test_mode
+     - Static, 1 in capture and shift. It bypasses the reset synchronizers
+       so that rst_n and reg_rst_n drive the resets from the pins, and makes
+       the SRAM read registers load their scan input.
+   * - scan_en
+     - 1 in shift. Every scan flop loads its scan input, and every clock
+       gate is open.
+   * - scan_in[15:0], scan_out[15:0]
+     - chain ends, shifted at 25 MHz (40 ns)
+
+Every flop of clk and reg_clk is a scan flop on one of 16 chains, and no
+chain mixes clocks. The 53 flops of the TAP stay off the chains. The chain
+lengths below come from the scan shift check on the final netlist of
+layout r7 (run o3), and a trace of the same netlist from each scan_in to its
+scan_out, made for this manual, gave the same lengths and clocks.
+
+.. list-table:: Scan chains (run o3)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0, 2, 5, 7, 10, 12
+     - clk
+     - 574
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+     - clk
+     - 575
+   * - 15
+     - reg_clk
+     - 37
+
+The 16 chains hold 8,656 flops. The shift check drove clk and reg_clk from
+one 40 ns clock.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures 0b0001. trst_n is not synchronized, and its release must come with
+tms high. tdo changes on the falling edge of tck and is driven low outside
+Shift-IR and Shift-DR. It has no output enable.
+
+.. list-table:: TAP instructions
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Data register
+   * - 0b0000
+     - EXTEST
+     - bypass
+   * - 0b0001
+     - IDCODE
+     - identification, 32 bits, selected after reset
+   * - 0b0010
+     - SAMPLE/PRELOAD
+     - bypass
+   * - 0b1000
+     - BIST_START
+     - bypass. Run-Test/Idle with this instruction requests a BIST run.
+   * - 0b1001
+     - BIST_STATUS
+     - 18 bits: 15:0 fail bits, 16 done, 17 running
+   * - 0b1111
+     - BYPASS
+     - bypass
+
+Other codes select the bypass register. The identification register reads
+0x1B3E1001, which was read on the final netlist of layout r7 (run o3).
+
+.. list-table:: Identification register
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:28
+     - version
+     - 0x1
+   * - 27:12
+     - part number
+     - 0xB3E1
+   * - 11:1
+     - manufacturer
+     - 0
+   * - 0
+     - fixed
+     - 1
+
+The 32-bit parameter ``IDCODE`` of ``bmr`` sets the whole word, and the
+chip sets the manufacturer field through it. Its default is
+``IDCODE_DEFAULT`` in ``bmr_pkg``. The delivered layout is built with the
+default, so another manufacturer field needs the block built again from the
+RTL with the parameter set, or a change of the constant inputs of the
+identification register's capture logic in the layout. Either must be
+followed by LVS and an IDCODE read on the changed netlist, and neither has
+been tried.
+
+The memory BIST runs March C- on all 16 SRAMs at the core clock, the
+single-port macros and port A of the two-port macros first, then port B. A
+run goes as follows:
+
+1. Shift BIST_START into the instruction register and enter Run-Test/Idle.
+   The request is held in tck until the clk side takes it.
+2. The block admits no new pair. A pair that has begun on either stream is
+   filled in full, and every pair in flight is sent in full.
+3. The BIST runs, both histograms are cleared and every slot is emptied,
+   and the streams open again.
+4. Read BIST_STATUS until done (bit 16) is set, or read BIST_RESULT
+   (0x06) over the register port. The macros passed when all 16 fail bits
+   are 0, and BIST_RESULT then reads 0x00010000.
+
+STATUS bit 1 shows a pending or running BIST, bit 2 done and bit 3 a
+failure on some macro. A core reset abandons the run. The procedure was
+simulated on the final netlist of layout r7 from idle, with pairs in flight,
+and with one stream into a pair while trst_n was pulsed, and every macro
+passed each time (run o3).
+
+.. list-table:: Fail bits (BIST_STATUS and BIST_RESULT, bits 15:0)
+   :header-rows: 1
+
+   * - Bits
+     - Macro
+   * - 4s + b (s = 0 to 2)
+     - slot s, b = 0 current even, 1 current odd, 2 reference even,
+       3 reference odd
+   * - 12 + 2h + b (h = 0, 1)
+     - histogram h, b = 0 even bank, 1 odd bank
+
+What the chip completes
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State of the block
+     - For the chip
+   * - metal fill and density
+     - No metal fill, only filler cells. Density rules not run (run f4).
+     - fill over the block with its GDS in place, and check density there
+   * - the kit's extra DRC rules
+     - Not run, because the sign-off leaves them out for a block of this
+       size (``[decks] extra_rules = false``). The 590 rules that were run
+       are clean (run f4).
+     - run them on the chip with the block in place
+   * - SRAM interiors
+     - black boxes in the block's DRC and LVS (run f4)
+     - The kit's layouts are merged into ``bmr.gds``, so the chip's DRC and
+       LVS see them unless they are treated as black boxes there too.
+   * - boundary register
+     - None. EXTEST and SAMPLE/PRELOAD select the bypass register.
+     - in the pad ring
+   * - seal ring
+     - none
+     - around the die
+   * - supply ring
+     - ten taps (Power)
+     - reach every tap with the ring
+   * - IDCODE manufacturer field
+     - 0
+     - rebuild or change the block (Test)
+   * - LEF obstructions
+     - cover the notch (Outline)
+     - cut to the L before placing the FFT engine
+
+Open items
+----------
+
+``signoff/pending`` lists one item, ``bmr:mutants``, and with it the
+sign-off of run f4 ended open.
+
+.. mutant figures of run f4, to be replaced after the check's rework
+
+The mutant check caught 25 of 30 mutants drawn over every module (83.3%),
+where 85% (26) is required, and 18 of 20 in control logic (90%, 70%
+required), in run f4. The five survivors change no port by reading of the
+RTL. One of them, mutant 22, drops the reset of ``u_phase_hist.target`` and
+is of the kind that the check's own analysis sets aside, but that analysis
+needs 16.7 s of CPU against the check's limit of 15 s (run m2). The
+reset-hold check stands in for it. All twelve bench runs pass in four states
+with that register held without its reset (run m2), which is evidence from
+these runs and not a proof.
+
+The other known weaknesses are listed below, each from the run named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - memory BIST
+     - Run in simulation without timing, so not at speed. March C- with
+       all-zero and all-one words finds no swap of two data bits.
+     - o3
+   * - the sign-off's RTL check
+     - 1,481 of 29,349 compare points (the lane multipliers) rest on 20,000
+       random cycles rather than a proof
+     - f4
+   * - power
+     - 63.8 mW at full load, without glitches
+     - f4
+   * - crossings in mode shift
+     - not searched
+     - f4
+   * - LEF abstract
+     - obstructions over the whole bounding box, the notch included
+     - views of o3
+   * - clock tree path arcs of the Liberty views
+     - clk at most 1.426 ns at the slow corner, against 2.023 ns timed at
+       the reference register, not traced
+     - views of o3
