@@ -47,8 +47,9 @@ simulate_netlist = $(simulate_check) -DFUNCTIONAL --timescale 1ns/1ps -nospecify
 	$(3) $(NETLIST_MODELS) $(2) --top $(1) $(4)
 
 # timing of the layout $(1) (DEF or database) at corner $(3) into folder $(2),
-# on parasitics that are estimated or extracted ($(4))
-stage_report = STAGE_LAYOUT=$(1) REPORT_DIR=$(2) CORNER=$(3) PARASITICS=$(4) $(LAYPNR) -threads $(THREADS) -exit flow/stage_report.tcl 2>&1 | tee $(2)/$(3).log
+# on parasitics that are estimated or extracted ($(4)); the router's extractor
+# is told to extract for timing
+stage_report = STAGE_LAYOUT=$(1) REPORT_DIR=$(2) CORNER=$(3) PARASITICS=$(4) EXTRACT_ARGS=-for_timing $(LAYPNR) -threads $(THREADS) -exit flow/stage_report.tcl 2>&1 | tee $(2)/$(3).log
 
 # hand-off views at corner $(1) with the constraints of mode $(2); $(3) is
 # all (Liberty, LEF, SPEF, netlist), liberty or constraints
