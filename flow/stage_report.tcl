@@ -29,7 +29,12 @@ set_propagated_clock [all_clocks]
 
 source $platform/setRC.tcl
 if {$::env(PARASITICS) eq "extracted"} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    # options of the extractor that the tool layer adds, if any
+    set extract_args {}
+    if {[info exists ::env(EXTRACT_ARGS)]} {
+        set extract_args $::env(EXTRACT_ARGS)
+    }
+    extract_parasitics {*}$extract_args -ext_model_file $platform/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }
