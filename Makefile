@@ -30,6 +30,9 @@ final: $(BUILD)/final.gds
 
 # A stage runs again when the digest of its inputs changes. Dates do not
 # count, because the checkout is laid anew in every session.
+# The flow's own make is given -j1 at every stage, so that under a parallel
+# make it leaves the job server and runs its steps one after another as
+# before. The option stays out of the digest.
 digest = mkdir -p $(@D); (echo '$(2)'; cat $(1)) | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -47,7 +50,7 @@ $(BUILD)/floorplan.def: $(BUILD)/floorplan.key
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
-	$(call layout,do-1_synth do-floorplan)
+	$(call layout,-j1 do-1_synth do-floorplan)
 	$(call write_def,$(RESULTS)/1_synth.odb,$(BUILD)/synth.def)
 	$(call write_def,$(RESULTS)/2_floorplan.odb,$@)
 
@@ -55,7 +58,7 @@ $(BUILD)/place.key: $(BUILD)/floorplan.key FORCE
 	@$(call digest,$< $(PLACE_SCRIPTS),$(call layout,x))
 
 $(BUILD)/place.def: $(BUILD)/place.key $(BUILD)/floorplan.def
-	$(call layout,do-place)
+	$(call layout,-j1 do-place)
 	$(call write_def,$(RESULTS)/3_place.odb,$@)
 
 $(BUILD)/report.key: $(BUILD)/place.def FORCE
@@ -76,7 +79,7 @@ $(BUILD)/cts.key: $(BUILD)/place.key FORCE
 	@$(call digest,$< $(CTS_SCRIPTS),$(call layout,x))
 
 $(BUILD)/cts.def: $(BUILD)/cts.key $(BUILD)/place.def
-	$(call layout,do-cts)
+	$(call layout,-j1 do-cts)
 	$(call write_def,$(RESULTS)/4_cts.odb,$@)
 
 $(BUILD)/cts_report.key: $(BUILD)/cts.def FORCE
@@ -92,7 +95,7 @@ $(BUILD)/route.key: $(BUILD)/cts.key FORCE
 	@$(call digest,$< $(ROUTE_SCRIPTS),$(call layout,x))
 
 $(BUILD)/route.def: $(BUILD)/route.key $(BUILD)/cts.def
-	$(call layout,do-route)
+	$(call layout,-j1 do-route)
 	$(call write_def,$(RESULTS)/5_route.odb,$@)
 
 $(BUILD)/route_report.key: $(BUILD)/route.def FORCE
@@ -104,7 +107,7 @@ $(REPORTS)/route/fast/setup.rpt: $(BUILD)/route_report.key
 	$(call stage_report,$(BUILD)/route.def,$(REPORTS)/route,fast,extracted)
 
 $(BUILD)/final.gds: $(BUILD)/route.def
-	$(call layout,do-finish do-gds)
+	$(call layout,-j1 do-finish do-gds)
 	cp $(RESULTS)/6_final.def $(BUILD)/final.def
 	cp $(RESULTS)/6_final.gds $@
 
@@ -120,9 +123,17 @@ bench:
 $(BUILD)/place.v: $(BUILD)/place.def
 	$(call write_netlist,$(RESULTS)/3_place.odb,$@)
 
-# checks that CI runs on every landing
-ci: model-check bench-check place early floorplan-check equivalence slack-check gating-check x-check scan-check reset-hold-check final route-check \
-	final-checks final-equivalence clock-check utilization-check power-check power-taps-check layout-signoff
+# Checks that CI runs on every landing, side by side with their output held
+# until each target ends. Make gives a free job slot to the first target in
+# this list that can run, so the layout flow and the layout sign-off, the
+# longest chain, come first.
+CI_JOBS ?= 8
+.PHONY: ci-checks layout-signoff power-taps-check
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-checks
+
+ci-checks: layout-signoff bench-check model-check reset-hold-check place early floorplan-check equivalence slack-check gating-check \
+	x-check scan-check final route-check power-check clock-check final-equivalence final-checks utilization-check power-taps-check
 
 model-check:
 	python3 model/test_model.py
@@ -132,7 +143,7 @@ bench-check:
 	signoff run signoff/bmr.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 early: $(BUILD)/place.def
-	signoff run signoff/bmr.toml --early $(BUILD)/place.def
+	signoff run signoff/bmr.toml -j 4 --early $(BUILD)/place.def
 
 floorplan-check: $(BUILD)/place.def
 	FLOORPLAN_DEF=$(BUILD)/place.def openroad -exit -no_init scripts/check_floorplan.tcl
@@ -175,9 +186,10 @@ scan-check: $(CHECK_NETLIST)
 
 # Every run of the functional bench in four states with one register held
 # as if it had no reset (tb/reset_hold_probe.sv): each run must pass with no
-# unknown control output. It stands in for the sign-off's set-aside proof of
-# the mutant that drops the reset of u_phase_hist.target, which does not end
-# within that proof's CPU limit (signoff/pending, mutants).
+# unknown control output. It stood in for the sign-off's set-aside analysis
+# of the mutant that drops the reset of u_phase_hist.target while that
+# analysis did not end within its CPU limit (runs m2 and m3); it stays as a
+# check of that register's reset.
 HOLD_REG ?= u_phase_hist.target
 HOLD_RESET ?= $(basename $(HOLD_REG)).rst_n
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -199,9 +211,11 @@ reset-hold-check:
 route-check: $(REPORTS)/route/fast/setup.rpt $(BUILD)/final.gds
 	scripts/check_route.sh $(REPORTS)/route signoff/pending
 
-# the sign-off's layout, structure and crossing checks on the routed block
+# The sign-off's layout, structure and crossing checks on the routed block.
+# They run on eight cores, because the routing check's tiles take the most
+# time in CI and each tile uses as many threads as the run has cores.
 layout-signoff: $(BUILD)/final.gds
-	signoff run signoff/bmr.toml -j 4 --only placement,macros,grid,routing,antenna,structure,crossings --out build/signoff/layout
+	signoff run signoff/bmr.toml -j 8 --only placement,macros,grid,routing,antenna,structure,crossings --out build/signoff/layout
 
 # supply taps in the sign-off configuration against the routed straps
 power-taps-check: $(BUILD)/final.gds
