@@ -130,10 +130,18 @@ $(BUILD)/place.v: $(BUILD)/place.def
 CI_JOBS ?= 8
 .PHONY: ci-checks layout-signoff power-taps-check
 ci:
-	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-checks
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target CI_STAGED=1 ci-checks
 
-ci-checks: layout-signoff bench-check model-check reset-hold-check place early floorplan-check equivalence slack-check gating-check \
-	x-check scan-check final route-check power-check clock-check final-equivalence final-checks utilization-check power-taps-check
+CI_LATER := layout-signoff reset-hold-check early floorplan-check equivalence slack-check gating-check x-check scan-check \
+	route-check power-check clock-check final-equivalence final-checks utilization-check power-taps-check
+ci-checks: bench-check final model-check place $(CI_LATER)
+
+# The mutant check's analysis of a survivor stops at a fixed limit of CPU
+# time, which it exceeds on a loaded machine (runs m3 and c1). In CI only the
+# layout flow runs beside it, and the other checks wait until it has ended.
+ifdef CI_STAGED
+$(CI_LATER): | bench-check
+endif
 
 model-check:
 	python3 model/test_model.py
