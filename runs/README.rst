@@ -200,6 +200,36 @@ global route after placement. Area is placed standard cells, macros apart.
      - 0 (sign-off, f4)
      - 1.782
      - f4_signoff.rst
+   * - c1
+     - LANES 12, RTL freeze
+     - CI trial in a clean clone, checks side by side; mutants 25 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     - m3_mutants.rst
+   * - m3, m4
+     - LANES 12, RTL freeze
+     - mutants under version 1.6d (26 of 30, then 25 of 30 at patience 6), traces of the survivors
+     -
+     -
+     -
+     -
+     -
+     -
+     - m3_mutants.rst
+   * - f5
+     - LANES 12, RTL freeze
+     - full sign-off of r7 rebuilt, version 1.6d, mutants pending
+     - +0.237 (sign-off, all modes)
+     - 0
+     - +0.097 (sign-off, all modes)
+     -
+     - 0 (sign-off, f5)
+     - 1.782
+     - f5_signoff.rst
 
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the
@@ -208,6 +238,6 @@ lane band).
 Pictures of run r7: layout.png and layout_small.png (the routed block),
 congestion.png (a global route of its tree's database, which r7 shares
 with r6, by OpenROAD with the flow's layer settings) and ir_map.png (static drop at 1.25 times full load,
-from the IR check of run f3). signoff.csv holds the figures of runs f3 and
-f4, which were equal, written by ``signoff run --record``.
+from the IR check of run f3). signoff.csv holds the figures of runs f3, f4
+and f5, which were equal, written by ``signoff run --record``.
 
