@@ -617,6 +617,11 @@ cycle ahead and registers beside the gate. Synthesis infers finer gates below.
 With no pair in flight only the sequencer, the stream handshakes, the register
 port and the synchronizers are clocked, and no SRAM has MEN high.
 
+On the final netlist of layout r7 the block takes 64.5 mW at full load,
+33.3 mW at half load and 3.98 mW idle at the typical corner (run w1). The
+record of run w1 splits these figures into clock, registers, logic and
+SRAMs.
+
 Sizing
 ------
 

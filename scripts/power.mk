@@ -39,10 +39,15 @@ $(POWER)/%.nets.saif: $(POWER)/%.window
 		> $(POWER)/$*.window.log 2>&1; } 2> $(POWER)/$*.window.seconds; \
 	$(call stopped_by_limit,$(POWER)/$*.window.status) || { echo "$*: the run did not stop at the window's end"; rm -f $@; exit 1; }
 
-# activity of each net at every pin on it
+# activity of each net at every pin on it, and a bound on what unknown nets hide
+POWER_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(addprefix $(KIT)/sg13g2_sram/lib/,RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+	RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib)
+
 $(POWER)/%.pins.saif: $(POWER)/%.nets.saif $(POWER)/%.window $(POWER_NETLIST)
 	python3 scripts/power_ratio.py activity --netlist $(POWER_NETLIST) --models $(NETLIST_MODELS) \
-		--window $(POWER)/$*.window --log $(POWER)/$*.window.log --stats $(POWER)/$*.activity $< $@
+		--liberty $(POWER_LIBERTY) --window $(POWER)/$*.window --log $(POWER)/$*.window.log \
+		--stats $(POWER)/$*.activity $< $@
 
 $(POWER)/%.power: $(POWER)/%.pins.saif $(POWER_NETLIST) $(POWER_SPEF) scripts/power_report.tcl $(SDC_FILES)
 	POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$< POWER_OUT=$(POWER)/$* \

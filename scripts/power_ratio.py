@@ -7,6 +7,10 @@ import sys
 IDLE_LIMIT = 0.15
 HALF_LIMIT = 0.60
 MINIMUM_COVERAGE = 0.95
+# A net that stays unknown for the whole window adds no power to the report.
+# That is right only where it could not toggle, so the toggles that such nets
+# could hide are bounded and held to a small share of those seen.
+HIDDEN_TOGGLE_LIMIT = 0.01
 
 # window figures of each testbench run
 FIGURES = {
@@ -229,7 +233,7 @@ def read_netlist(path, buses):
                     take(",")
             take(")")
             take(";")
-            instances.append((instance, pins))
+            instances.append((instance, cell, pins))
         else:
             raise CheckError(f"{path}: cannot parse a statement that begins with '{keyword}'")
     take("endmodule")
@@ -239,6 +243,43 @@ def read_netlist(path, buses):
         raise CheckError(f"{path}: a net name is declared twice")
     port_bits = [f"{port}[{bit}]" for port, span in ports.items() for bit in bits(*span)]
     return top, nets, scalar_ports + port_bits, instances
+
+
+# output and clock pins of every cell
+
+LIBERTY_TOKEN = re.compile(r"(\w+)\s*\(([^(){};]*)\)\s*\{|(\w+)\s*:\s*(\"[^\"]*\"|[^;{}]*?)\s*;|([{}])")
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        text = read_text(path, "Liberty")
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        groups = []
+        for match in LIBERTY_TOKEN.finditer(text):
+            kind, names, attribute, value, brace = match.groups()
+            if kind:
+                groups.append((kind, [name.strip().strip('"') for name in names.split(",")]))
+                if kind == "cell" and len(groups) == 2:
+                    cells[groups[-1][1][0]] = (set(), set())
+            elif brace == "}":
+                if not groups:
+                    raise CheckError(f"{path}: a group closes that was never opened, near offset {match.start()}")
+                groups.pop()
+            elif brace == "{":
+                raise CheckError(f"{path}: a group without a name opens near offset {match.start()}")
+            elif len(groups) >= 3 and groups[1][0] == "cell" and groups[-1][0] in ("pin", "bus"):
+                outputs, clocks = cells[groups[1][1][0]]
+                value = value.strip('"').strip()
+                if attribute == "direction" and value == "output":
+                    outputs.update(groups[-1][1])
+                elif attribute == "clock" and value == "true":
+                    clocks.update(groups[-1][1])
+        if groups:
+            raise CheckError(f"{path}: the file ends inside group {groups[-1][0]}")
+    if not cells:
+        raise CheckError(f"no cells in {', '.join(paths)}")
+    return cells
 
 
 # simulator activity of the block's nets
@@ -297,6 +338,35 @@ def read_simulator_saif(path):
     return "/".join(scopes), duration, nets
 
 
+def hidden_toggles(unknown, drivers, activity, ceiling):
+    # A net unknown throughout can toggle no more often than the inputs of
+    # its driver together, or the clock pins alone where the driver holds
+    # state. Inputs that are themselves unknown throughout count with their
+    # own bound.
+    bounds = {}
+    for start in unknown:
+        if start in bounds:
+            continue
+        stack = [(start, False)]
+        open_nets = set()
+        while stack:
+            net, expanded = stack.pop()
+            if net in bounds:
+                continue
+            sources = drivers.get(net, ())
+            if not expanded:
+                open_nets.add(net)
+                stack.append((net, True))
+                stack += [(source, False) for source in sources
+                          if source in unknown and source not in bounds and source not in open_nets]
+                continue
+            total = sum(bounds.get(source, 0) if source in unknown else activity.get(source, (0, 0, 0, 0))[3]
+                        for source in sources)
+            bounds[net] = min(total, ceiling)
+            open_nets.discard(net)
+    return bounds
+
+
 def command_activity(arguments):
     window = load_window(arguments.window)
     log = read_text(arguments.log, "simulation log").splitlines()
@@ -316,6 +386,7 @@ def command_activity(arguments):
 
     buses = model_buses(arguments.models)
     top, nets, ports, instances = read_netlist(arguments.netlist, buses)
+    cells = read_liberty(arguments.liberty)
     known = set(nets)
     strangers = [net for net in activity if net not in known]
     if strangers:
@@ -324,6 +395,22 @@ def command_activity(arguments):
     unknown_always = sum(1 for counts in activity.values() if counts[2] == duration)
     unknown_sometimes = sum(1 for counts in activity.values() if 0 < counts[2] < duration)
     unknown_share = sum(counts[2] for counts in activity.values()) / (duration * len(activity)) if activity else 0.0
+
+    unknown = {net for net, counts in activity.items() if counts[2] == duration}
+    drivers = {}
+    for instance, cell, connections in instances:
+        if cell not in cells:
+            raise CheckError(f"no Liberty cell {cell} for instance {instance}")
+        outputs, clocks = cells[cell]
+        sources = [net for pin, net in connections
+                   if net is not None and pin.split("[")[0] not in outputs
+                   and (not clocks or pin.split("[")[0] in clocks)]
+        for pin, net in connections:
+            if net in unknown and pin.split("[")[0] in outputs:
+                drivers[net] = sources
+    busiest = max((counts[3] for counts in activity.values()), default=0)
+    bounds = hidden_toggles(unknown, drivers, activity, busiest)
+    hiding = sorted((net for net, bound in bounds.items() if bound > 0), key=lambda net: -bounds[net])
 
     def record(name, counts):
         low, high, unknown, toggles = counts
@@ -338,7 +425,7 @@ def command_activity(arguments):
                 handle.write(record(net, activity[net]))
                 pins += 1
         handle.write(")\n")
-        for instance, connections in instances:
+        for instance, _, connections in instances:
             annotated = [(pin, net) for pin, net in connections if net in activity]
             if not annotated:
                 continue
@@ -360,6 +447,9 @@ def command_activity(arguments):
         "nets_unknown_at_times": unknown_sometimes,
         "unknown_share": unknown_share,
         "toggles": sum(counts[3] for counts in activity.values()),
+        "unknown_nets_that_could_toggle": len(hiding),
+        "unknown_toggle_bound": sum(bounds.values()),
+        "unknown_nets_busiest": [[net, bounds[net]] for net in hiding[:5]],
         "instances": len(instances),
         "pins_written": pins,
     }
@@ -415,6 +505,15 @@ def judge_run(directory, run):
     if coverage < MINIMUM_COVERAGE:
         problems.append(f"{run}: activity on {100 * coverage:.1f}% of the nets, at least "
                         f"{100 * MINIMUM_COVERAGE:.0f}% required (none on {', '.join(stats['nets_without_activity'])})")
+    if "unknown_toggle_bound" not in stats:
+        problems.append(f"{run}: the activity summary gives no bound on the toggles of unknown nets")
+    elif stats["unknown_toggle_bound"] > HIDDEN_TOGGLE_LIMIT * stats["toggles"]:
+        share = stats["unknown_toggle_bound"] / stats["toggles"] if stats["toggles"] else float("inf")
+        busiest = ", ".join(f"{net} ({bound})" for net, bound in stats["unknown_nets_busiest"][:3])
+        problems.append(f"{run}: {stats['unknown_nets_that_could_toggle']} nets unknown throughout the window "
+                        f"could toggle {stats['unknown_toggle_bound']} times, {100 * share:.1f}% of the "
+                        f"{stats['toggles']} toggles seen, at most {100 * HIDDEN_TOGGLE_LIMIT:.0f}% allowed "
+                        f"(most: {busiest})")
     if annotation["saif"] != stats["pins_written"]:
         problems.append(f"{run}: {annotation['saif']} pins annotated, {stats['pins_written']} written; "
                         f"the names of the activity file do not match the netlist")
@@ -507,7 +606,9 @@ def command_report(arguments):
         lines.append(f"  {run}: simulation {result['seconds']:.0f} s to the end and {result['window_seconds']:.0f} s "
                      f"to the window's end, activity over {stats['duration_ps'] / 1000:.3f} ns, "
                      f"{stats['pins_written']} pins annotated, "
-                     f"{stats['nets_unknown_throughout']} nets unknown throughout the window and "
+                     f"{stats['nets_unknown_throughout']} nets unknown throughout the window "
+                     f"({stats.get('unknown_nets_that_could_toggle', '?')} of them could toggle, at most "
+                     f"{stats.get('unknown_toggle_bound', '?')} times against {stats['toggles']} toggles seen) and "
                      f"{stats['nets_unknown_at_times']} at times, "
                      f"{result['antenna_warnings']} parasitics warnings on antenna diodes")
     if len({run for _, run in slots}) < 3:
@@ -538,6 +639,7 @@ def main():
     activity = commands.add_parser("activity", help="activity of the window at every pin")
     activity.add_argument("--netlist", required=True)
     activity.add_argument("--models", nargs="+", required=True)
+    activity.add_argument("--liberty", nargs="+", required=True)
     activity.add_argument("--window", required=True)
     activity.add_argument("--log", required=True)
     activity.add_argument("--stats", required=True)
