@@ -250,7 +250,7 @@ $(PICTURES)/congestion.png: $(BUILD)/cts.def flow/congestion_picture.tcl flow/ro
 # every stage from synthesis, the views, the own scripts and the full sign-off
 own-checks: final-checks final-equivalence clock-check utilization-check power-check power-taps-check reset-hold-check
 
-signoff: final handoff routed-pictures own-checks
+signoff: final handoff handoff-read routed-pictures own-checks
 	signoff run signoff/bmr.toml
 	$(MAKE) ir-map
 

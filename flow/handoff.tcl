@@ -12,7 +12,19 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_liberty.
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_liberty.lib
 read_db $::env(DATABASE)
 
-# constraints of the built tree, without the port drivers
+# Every session times the wires of the SPEF that the slow corner writes. The
+# router's extraction alone leaves timing without wire delay, which put the
+# clock tree paths of the views of run o3 about 0.7 ns short.
+source $platform/setRC.tcl
+set spef $out/bmr.spef
+if {$::env(VIEWS) eq "all"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+}
+read_spef $spef
+
+# constraints of the built tree, without the port drivers; the wires are read
+# first, because the port delays count from a register chosen by its arrival
 set ::clock_tree_built 1
 set ::timing_model_view 1
 read_sdc $::env(MODE_SDC)
@@ -23,12 +35,9 @@ if {$::env(VIEWS) eq "constraints"} {
     exit
 }
 
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name bmr_$corner -cell_name bmr $out/bmr_$corner.lib
 
 if {$::env(VIEWS) eq "all"} {
-    write_spef $out/bmr.spef
     write_verilog $out/bmr.v
     write_abstract_lef -bloat_occupied_layers $out/bmr.lef
 }
