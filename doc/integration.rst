@@ -10,7 +10,7 @@ stage. It is a flat hard block in IHP SG13G2 with 16 SRAM macros, clocked at
 engine is placed in the notch of the L, next to the current stream pins.
 
 This manual gives what the chip needs to place, connect, time and finish the
-block. The delivered layout is that of run r7, which run f4 took through the full
+block. The delivered layout is that of run r7, which run f5 took through the full
 sign-off in every mode and corner. The sign-off ended open on one item, the
 mutant check (Open items). Behaviour at the ports is defined in the
 interface description and the specification.
@@ -18,10 +18,11 @@ interface description and the specification.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/``. Each Liberty view
-is written in a session of its own, so that no corner takes another's
-delays. The GDS, LEF, Liberty, SDC, netlist and SPEF of layout r7 were
-written in run o3.
+``make handoff`` writes the views into ``build/handoff/``, and ``make
+handoff-read`` reads each of them as a top would (scripts README). Each
+Liberty view is written in a session of its own, so that no corner takes
+another's delays, and every view is timed on the wires of ``bmr.spef``. The
+views of layout r7 were written and read in run h1.
 
 .. list-table::
    :header-rows: 1
@@ -31,11 +32,13 @@ written in run o3.
    * - ``bmr.gds``
      - layout, merged with the cells' and the SRAMs' layouts
    * - ``bmr.lef``
-     - abstract: bounding box, pins with antenna data, obstructions
+     - abstract: the die's bounding box as SIZE, pins with antenna data, and
+       obstructions over the L on every layer (the kit's three LOCKED
+       layers, GatPoly and Metal1 to TopMetal2), which leave the notch free
    * - ``bmr_slow.lib``, ``bmr_typ.lib``, ``bmr_fast.lib``
      - timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
        fast (1.32 V, -40 C) corners, written with the constraints of mode
-       func and without the port drivers
+       func, on the wires of ``bmr.spef`` and without the port drivers
    * - ``bmr_func.sdc``, ``bmr_capture.sdc``, ``bmr_shift.sdc``,
        ``bmr_bist.sdc``
      - constraints of each mode on the built clock tree, without the port
@@ -50,10 +53,73 @@ written in run o3.
      - the router's database of the final stage, for the router itself
        (other tools read ``bmr.def``)
    * - ``MANIFEST``
-     - every file above with its SHA-256 checksum
+     - every file above with its SHA-256 checksum and size, and the commit
+       and state of the working tree that wrote them
 
 Sign-off times the slow corner with 1.12 times the wire capacitance of the
 nominal extraction.
+
+Reading the views
+~~~~~~~~~~~~~~~~~
+
+A LEF macro is a rectangle, so the SIZE of ``bmr.lef`` is the bounding box,
+2,979.84 by 1,863.54 um, and only the obstructions follow the L, as two
+rectangles on each layer. The notch (x from 1,788.00 to 2,979.84 um, y from
+1,024.38 to 1,863.54 um of the block) carries no obstruction on any layer.
+The LEF does not tell that the notch lies outside the block, so the top
+takes the outline from ``bmr.def`` or from the Outline section.
+
+The Liberty views must be timed with propagated clocks and with the block's
+derates of 5% either way on the block's instance, because their
+clock-to-output arcs are written without the derates and their checks with
+them. With an ideal clock, OpenSTA takes the clock tree path out of every
+arc, since it expects an ideal latency to reach the block's internal
+registers.
+
+Every arc of a view counts from the clock at the block's pin, with the
+block's clock tree inside the arc. The clock tree path arcs give the
+earliest and the latest register clock pin, each midway between its early
+and late arrival, for a sharp edge at the pin. At the slow corner they read
+1.541 and 2.117 ns for clk (the SRAM clock pins are the earliest), 0.276
+and 0.278 ns for reg_clk, and 0.850 and 0.885 ns for tck.
+
+The port delays of the SDC views count from a reference register inside the
+block instead. A top that times a Liberty view against the block's port
+budgets moves each input delay later and each output delay earlier by the
+arrival of that register, the late arrival for maximum delays and the early
+one for minimum delays.
+
+.. list-table:: Reference registers of the SDC views, early and late arrival (ns, run h1)
+   :header-rows: 1
+
+   * - Clock
+     - Reference clock pin
+     - Slow
+     - Typical
+     - Fast
+   * - clk
+     - ``u_lag_array.g_lane[11].u_lane.sum_re[4]$_DFFE_PP_/CLK``
+     - 1.893, 2.092
+     - 1.243, 1.374
+     - 0.862, 0.953
+   * - reg_clk
+     - ``u_reg_port.u_ack_sync.meta$_DFF_PP0_/CLK``
+     - 0.263, 0.291
+     - 0.170, 0.188
+     - 0.117, 0.130
+   * - tck
+     - ``u_tap.dr[14]$_DFFE_PP_/CLK``
+     - 0.823, 0.910
+     - 0.532, 0.588
+     - 0.367, 0.405
+
+Read this way, the views give the worst port slacks of the block's flat
+timing within 0.005 ns at every corner (run h1). The register port inputs
+and the resets are the exception. The block bounds their paths without
+clock latency, while an arc of the view holds the clock insertion, so the
+views are optimistic there by about the insertion delay (1.9 ns at the slow
+corner) and the top keeps the block's bounds on them (Constraints at the
+top).
 
 Outline
 -------
@@ -121,12 +187,11 @@ supply straps, where the ring's taps land.
      - Holds only the signal pins. The chip ring reaches across it to the
        supply taps on the ends of the straps (Power).
 
-The LEF abstract does not follow the L. It gives the bounding box as its
-SIZE and obstructs every layer from GatPoly to TopMetal2 over the whole box,
-the notch included (views of run o3). A top that places the FFT engine in
-the notch from this LEF must first cut the obstructions down to the L (two
-rectangles, x 0 to 1,788.00 um over the full height and x 1,788.00 to
-2,979.84 um up to y = 1,024.38 um).
+The LEF abstract gives the bounding box as its SIZE, because a LEF macro is
+a rectangle, and obstructs every layer from GatPoly to TopMetal2 over the L
+only, as two rectangles a layer (x 0 to 1,788.00 um over the full height,
+and x 1,788.00 to 2,979.84 um up to y = 1,024.38 um). The notch carries no
+obstruction (run h1).
 
 Pins
 ----
@@ -287,15 +352,15 @@ supply tap check (run o3).
 
 The IR check reports the total power and the current of every grid
 resistor, not the current of each tap. The tap currents below are derived
-from its results of run f4. For each tap, the currents of the grid segments
+from its results of run f5 by the tap current script. For each tap, the currents of the grid segments
 that leave its source box (4 by 4 um on TopMetal1, 5 by 5 um on TopMetal2)
 are added. The five taps of each net add up to 53.17 mA (VDD) and 53.19 mA
 (VSS), against 63.8 mW / 1.20 V = 53.17 mA, the full-load power of the same
-run at the typical corner. The split holds for ideal sources at equal
+run at the typical corner, so the IR check solves the grid at full load. The split holds for ideal sources at equal
 voltage. With the ring's own resistance the taps nearer the ring's feeds
 will carry more. The current at other corners was not measured.
 
-.. list-table:: Supply taps and their current at full load (run f4)
+.. list-table:: Supply taps and their current at full load (run f5)
    :header-rows: 1
 
    * - Net
@@ -386,17 +451,16 @@ below and belongs to the chip's own budget.
      - 0.615% (7.38 mV)
      - 1.6%
      - 41%, 38%
-     - f4
+     - f5
    * - 1.25 times full load
      - 0.825% (9.90 mV)
      - 0.769% (9.23 mV)
      - 2% (24.0 mV)
      - 41%, 38%
-     - f4, scaled from its IR check by the IR map (o3 drew the same
-       figures from run f3)
+     - f5, scaled from its IR check by the IR map (record w1)
 
 The worst drop lies south of the inner corner of the notch, at
-(1,768.8, 763.6) um (run f4).
+(1,768.8, 763.6) um (run f5).
 
 Clocks
 ------
@@ -493,36 +557,19 @@ other neighbours' registers.
 
 The port budgets count from the clock edge as it arrives at one reference
 register of each clock, the register whose arrival is nearest the mean of
-its clock at every corner. The mode SDC files name these registers in every
-port delay (``-reference_pin``).
-
-.. list-table:: Reference registers
-   :header-rows: 1
-
-   * - Clock
-     - Reference clock pin
-     - Arrival, slow corner, without the port driver (ns)
-   * - clk
-     - ``u_peak_pick.den[34]$_DFFE_PP_/CLK``
-     - 2.023
-   * - reg_clk
-     - ``u_reg_port.reg_ack$_DFF_PP0_/CLK``
-     - 0.277
-   * - tck
-     - ``u_tap.bist_req$_DFF_PN0_/CLK``
-     - 0.878
-
-The arrivals of the reference registers were timed on layout r7 for this
-manual with OpenROAD (final DEF and SPEF, slow corner, mode func, mean of
-early and late). With the port driver they read 2.138, 0.358 and 0.934 ns,
-so the driver adds about 0.11 ns to clk.
+its clock. The mode SDC files choose it when they are read, from the
+arrivals of the layout loaded at that time, and name it in every port delay
+(``-reference_pin``). The SDC views of the hand-off were written with the
+block's wires loaded, and the registers that they name, with their
+arrivals at each corner, are listed under Hand-off views.
 
 The Liberty views carry the insertion delay as clock tree path arcs on clk,
-reg_clk and tck, and these read lower than the timing above. At the slow
-corner with a sharp input edge, clk reads 0.856 ns (minimum) and 1.426 ns
-(maximum), reg_clk 0.247 ns and tck 0.710 and 0.763 ns (views of run o3).
-The difference has not been traced. Until it is, the top's tree should be
-balanced on the arrivals of the clock check and of the reference registers.
+reg_clk and tck: 1.541 and 2.117 ns for clk at the slow corner, the
+earliest SRAM clock pin and the latest flop (run h1). The clock check reads
+0.115 ns more (2.232 ns at the latest flop), which is the port driver that
+the views leave out. The views of run o3 gave 1.426 ns, because they were
+timed without the wires' delay; run h1 rewrote them on the extracted
+wires.
 
 Port budgets
 ------------
@@ -851,27 +898,23 @@ What the chip completes
    * - IDCODE manufacturer field
      - 0
      - rebuild or change the block (Test)
-   * - LEF obstructions
-     - cover the notch (Outline)
-     - cut to the L before placing the FFT engine
 
 Open items
 ----------
 
 ``signoff/pending`` lists one item, ``bmr:mutants``, and with it the
-sign-off of run f4 ended open.
-
-.. mutant figures of run f4, to be replaced after the check's rework
+sign-off of run f5 ended open.
 
 The mutant check caught 25 of 30 mutants drawn over every module (83.3%),
 where 85% (26) is required, and 18 of 20 in control logic (90%, 70%
-required), in run f4. The five survivors change no port by reading of the
-RTL. One of them, mutant 22, drops the reset of ``u_phase_hist.target`` and
-is of the kind that the check's own analysis sets aside, but that analysis
-needs 16.7 s of CPU against the check's limit of 15 s (run m2). The
-reset-hold check stands in for it. All twelve bench runs pass in four states
-with that register held without its reset (run m2), which is evidence from
-these runs and not a proof.
+required), in run f5. Mutant 22 drops the reset of ``u_phase_hist.target``
+and is of the kind that the check sets aside. Its analysis proves that case
+in 10.8 to 12.4 s of CPU, but the check stops it at 15 s, so the count
+depends on the load beside the check: 26 of 30 in run m3, 25 in run f5. The
+six other survivors were run again with waveforms over all twelve bench
+runs, and none changes a port of the block (run m3). The reset-hold check,
+all twelve bench runs in four states with that register held without its
+reset, passes; it is evidence from these runs and not a proof.
 
 The other known weaknesses are listed below, each from the run named.
 
@@ -888,17 +931,15 @@ The other known weaknesses are listed below, each from the run named.
    * - the sign-off's RTL check
      - 1,481 of 29,349 compare points (the lane multipliers) rest on 20,000
        random cycles rather than a proof
-     - f4
+     - f5
    * - power
      - 63.8 mW at full load, without glitches
-     - f4
+     - f5
    * - crossings in mode shift
      - not searched
-     - f4
-   * - LEF abstract
-     - obstructions over the whole bounding box, the notch included
-     - views of o3
-   * - clock tree path arcs of the Liberty views
-     - clk at most 1.426 ns at the slow corner, against 2.023 ns timed at
-       the reference register, not traced
-     - views of o3
+     - f5
+   * - Liberty views
+     - mode func only; scan_en and test_mode have no arcs, and the register
+       port inputs and resets read about 1.9 ns optimistic at the slow
+       corner (Hand-off views)
+     - h1

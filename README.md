@@ -12,53 +12,60 @@ around the FFT engine.
 ![routed block](runs/layout_small.png)
 
 The design is **not signed off**. The routed, filled GDS of the frozen RTL
-(layout run r7) went through the full sign-off in every mode (func, capture,
-shift and bist) at the slow, typical and fast corners. In run f4 every check
-that reads the netlists or the layout passed, timing, DRC, LVS, IR drop and
-gate-level simulation among them, and the run ended in `SIGNOFF OPEN`: the
-one item that failed is the mutant check, 25 of 30 mutants caught where 26
-are needed, which signoff/pending lists as its only row, with a reason that
-starts with 'tool:'. All five survivors change no port by reading of the
-RTL. One of them, mutant 22 (the lost reset of the histogram role register
-`u_phase_hist.target`), is of the kind that the sign-off's rule sets aside,
-but the analysis that does so needs 16.7 s of CPU on this machine and the
-check allows it 15 s, a limit that the configuration's patience does not
-raise (runs/m2_mutants.rst). Standing in for that analysis, the own check
-`make reset-hold-check` runs every bench run in four states with that
-register held as if it had no reset, and passes; it is evidence from the
-bench's runs, not a proof. Every other own check of the targets that the
-sign-off does not measure passed (run o3).
+(layout r7, rebuilt from an empty build folder) went through the full
+sign-off in every mode (func, capture, shift and bist) at the slow, typical
+and fast corners. In run f5, on commit 90c8ecc with the sign-off's version
+1.6d, 28 checks passed, timing, DRC, LVS, IR drop and gate-level simulation
+among them, and the run ended in `SIGNOFF OPEN`. The one open item is the
+mutant check, 25 of 30 mutants caught where 26 are needed, which
+signoff/pending lists with a reason that starts with 'tool:'.
+
+The count depends on the machine's load. Mutant 22 (the lost reset of the
+histogram role register `u_phase_hist.target`) is of the kind that the
+check sets aside, and its analysis proves that case in 10.8 to 12.4 s of
+CPU, but the check stops it at 15 s and patience does not raise that limit.
+With only the layout flow beside it the check caught 26 of 30 (run m3); with
+other checks beside it, 25 (CI trial c1, trial m4 and run f5). The six other
+survivors were run again with waveforms over all twelve bench runs, and
+none of them changes a port of the block (runs/m3_mutants.rst). The own
+check `make reset-hold-check`, every bench run in four states with that
+register held as if it had no reset, passes; it is evidence from the
+bench's runs, not a proof. Every own check of the targets that the
+sign-off does not measure passed in CI trial c1 (commit 86b180e), except
+the power check, which that trial did not reach after its mutant check
+failed; the power check passed in runs w1 and w2 on the same netlist.
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, every mode, slow corner with OCV | 0 ns at 6.25 ns | +0.237 ns (func and bist; +14.17 ns at 40 ns in capture and shift) | sign-off, run f4 |
-| Hold, every mode, all corners | 0 ns | +0.097 ns (fast corner) | sign-off, run f4 |
-| Pair interval, inputs always ready | 912 cycles at 2 passes | 632 cycles | bench run workload, run f4 |
-| Latency, last input to first output beat | 1,194 cycles at 2 passes | 981 cycles | bench run workload, run f4 |
-| Cells | about 110,000 (ceiling 220,000) | 119,624 synthesized, 135,914 placed and routed | sign-off size and placement, run f4 |
-| Utilization over the L | 62% at RTL freeze | 62.07% (cells and SRAMs over the L's core) | utilization check, run o3 |
-| Die (bounding box) | 1.6:1, notch 0.4 W by 0.45 H, 62% | 2,979.84 x 1,863.54 um, 5,553,051 um2 | sign-off goal die_area_um2, run f4 |
-| Static IR drop | 1.6% at full load | 0.660% (VDD, 7.92 mV), 0.615% (VSS) | sign-off ir, run f4 |
-| IR drop at 1.25 times full load | 2% | 0.825% (VDD, 9.90 mV), 0.769% (VSS) (runs/ir_map.png) | IR map, run o3 |
-| Full-load power | | 63.8 mW (clock 13.9, SRAMs 5.9) at the typical corner | sign-off power, run f4 |
-| Idle power | under 15% of full load | 6.2% (3.98 of 64.54 mW) | power check, run o3 |
-| Half-load power | under 60% of full load | 51.5% (33.25 of 64.54 mW) | power check, run o3 |
-| Gated flops | at least 90% | 99.0% of clk flops (8,533 of 8,619) | gating check, run p3 |
-| Clock tree, clk, slow corner | skew 0.40 ns, latest flop 2.5 ns, SRAM lead 0.2 to 0.6 ns | 0.202 ns, 2.232 ns, 0.349 to 0.467 ns | clock check, run o3 |
-| Coverage, lines and branches | 90% | lines 100%, branches 99.2% | sign-off coverage, run f4 |
-| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%, a miss, pending with 'tool:') and 18 of 20 (90%) | sign-off mutants, run f4 |
-| DRC, LVS, routing, antennas | clean | clean: 590 KLayout rules, 11 of 11 LVS items, 0 router violations | sign-off, run f4 |
-| BIST and IDCODE on the final netlist | pass | pass | final-netlist simulation, run o3 |
-| Final netlist against the RTL | equal | equal, scan held off (75 s) | equivalence check, run o3 |
+| Setup, every mode, slow corner with OCV | 0 ns at 6.25 ns | +0.237 ns (func and bist; +14.17 ns at 40 ns in capture and shift) | sign-off, run f5 |
+| Hold, every mode, all corners | 0 ns | +0.097 ns (fast corner) | sign-off, run f5 |
+| Pair interval, inputs always ready | 912 cycles at 2 passes | 632 cycles | bench run workload, run f5 |
+| Latency, last input to first output beat | 1,194 cycles at 2 passes | 981 cycles | bench run workload, run f5 |
+| Cells | about 110,000 (ceiling 220,000) | 119,624 synthesized, 135,914 placed and routed | sign-off size and placement, run f5 |
+| Utilization over the L | 62% at RTL freeze | 62.07% (cells and SRAMs over the L's core) | utilization check, CI trial c1 |
+| Die (bounding box) | 1.6:1, notch 0.4 W by 0.45 H, 62%; 5,553,000 to 5,553,100 um2 | 2,979.84 x 1,863.54 um, 5,553,051 um2 | sign-off goal die_area_um2, run f5 |
+| Static IR drop | 1.6% at full load | 0.660% (VDD, 7.92 mV), 0.615% (VSS) | sign-off ir, run f5 |
+| IR drop at 1.25 times full load | 2% | 0.825% (VDD, 9.90 mV), 0.769% (VSS) (runs/ir_map.png) | IR map of run f5, record w1 |
+| Full-load power | | 63.8 mW (clock 13.9, SRAMs 5.9) at the typical corner | sign-off power, run f5 |
+| Idle power | under 15% of full load | 6.2% (3.98 of 64.54 mW) | power check, runs w1 and w2 |
+| Half-load power | under 60% of full load | 51.5% (33.25 of 64.54 mW) | power check, runs w1 and w2 |
+| Gated flops | at least 90% of all flops | 98.4% (8,572 of 8,709) | gating check, CI trial c1 |
+| Clock tree, clk, slow corner | skew 0.40 ns, latest flop 2.5 ns, SRAM lead 0.2 to 0.6 ns | 0.202 ns, 2.232 ns, 0.349 to 0.467 ns | clock check, CI trial c1 |
+| Coverage, lines and branches | 90% | lines 100%, branches 99.2% | sign-off coverage, run f5 |
+| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%, a miss, pending with 'tool:') and 18 of 20 (90%); 26 of 30 in run m3 | sign-off mutants, run f5 |
+| DRC, LVS, routing, antennas | clean | clean: 590 KLayout rules, 11 of 11 LVS items, 0 router violations | sign-off, run f5 |
+| BIST and IDCODE on the final netlist | pass | pass, all 16 SRAMs, IDCODE 0x1B3E1001 | final-netlist simulation, CI trial c1 |
+| Final netlist against the RTL | equal | equal, scan held off | equivalence check, CI trial c1 |
 
 Figures come from the runs named in the last column; runs/ holds the run
 table and a record of each run that decided something. What the sign-off
 left unchecked (the kit's extra DRC rules, metal density, glitch power) is
-listed in runs/f1_signoff.rst, runs/r7_f3_o3.rst and runs/f4_signoff.rst. Two weaknesses are
-known. The mutant check misses its bar by one mutant, as above; the
-reset-hold check that stands in shows only the bench's twelve runs. The BIST
+listed in runs/f1_signoff.rst, runs/r7_f3_o3.rst and runs/f5_signoff.rst. Two weaknesses are
+known. The mutant check misses its bar by one mutant whenever the machine
+is loaded, as above, and the reset-hold check that stands in shows only the
+bench's twelve runs. The BIST
 runs in simulation without timing and with all-zero and all-one words only.
 
 ## RTL freeze
@@ -93,12 +100,19 @@ run and the IDCODE read on the final netlist, clock skew and insertion
 delay, utilization, the idle and half-load power ratios, the supply taps,
 and slack after placement and routing that signoff/pending does not list.
 
-`make signoff` rebuilds every stage, writes the hand-off views and the
-pictures, runs the own checks and the full sign-off (about an hour with 31
-GB), and draws the IR map. `make handoff` writes the views for chip
-integration into build/handoff/: the GDS, a LEF abstract, Liberty at the
-slow, typical and fast corners (each written in a session of its own),
-the netlist, the SPEF of the nominal extraction and the SDC of each mode.
+`make signoff` rebuilds every stage, writes and reads the hand-off views,
+draws the pictures, runs the own checks and the full sign-off (37 minutes
+in run f5), and draws the IR map.
+
+`make handoff` writes the views for chip integration into build/handoff/:
+the routed database and its DEF, the GDS, a LEF abstract whose
+obstructions follow the L, Liberty at the slow, typical and fast corners
+(each written in a session of its own), the netlist, the SPEF of the
+nominal extraction, the SDC of each mode, and a MANIFEST with each file's
+size and checksum and the commit. `make handoff-read` reads each view as
+the integrator will and compares the Liberty model with the block's own
+timing (runs/h1_handoff.rst); doc/integration.rst is the integrator's
+manual.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final` (the GDS), `make sim TEST=name` for one testbench
