@@ -230,6 +230,26 @@ global route after placement. Area is placed standard cells, macros apart.
      - 0 (sign-off, f5)
      - 1.782
      - f5_signoff.rst
+   * - w1, w2
+     - LANES 12, RTL freeze
+     - power at full, half and idle load on the final netlist; bound on unknown activity
+     -
+     -
+     -
+     -
+     -
+     -
+     - w1_power.rst
+   * - h1
+     - LANES 12, RTL freeze
+     - hand-off views written, with manifest, and each read once
+     - +0.338 (views, func)
+     -
+     - +0.049 (views, fast)
+     -
+     -
+     -
+     - h1_handoff.rst
 
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the
@@ -238,6 +258,6 @@ lane band).
 Pictures of run r7: layout.png and layout_small.png (the routed block),
 congestion.png (a global route of its tree's database, which r7 shares
 with r6, by OpenROAD with the flow's layer settings) and ir_map.png (static drop at 1.25 times full load,
-from the IR check of run f3). signoff.csv holds the figures of runs f3, f4
+from the IR check of run f5, record w1). signoff.csv holds the figures of runs f3, f4
 and f5, which were equal, written by ``signoff run --record``.
 
