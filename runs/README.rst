@@ -210,6 +210,16 @@ global route after placement. Area is placed standard cells, macros apart.
      -
      -
      - m3_mutants.rst
+   * - c2
+     - LANES 12, RTL freeze
+     - CI trial in a clean clone of 6e1bfb7, mutant check staged; every check passed in 1,445 s, mutants 26 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     - m3_mutants.rst
    * - m3, m4
      - LANES 12, RTL freeze
      - mutants under version 1.6d (26 of 30, then 25 of 30 at patience 6), traces of the survivors

@@ -24,8 +24,9 @@ The count depends on the machine's load. Mutant 22 (the lost reset of the
 histogram role register `u_phase_hist.target`) is of the kind that the
 check sets aside, and its analysis proves that case in 10.8 to 12.4 s of
 CPU, but the check stops it at 15 s and patience does not raise that limit.
-With only the layout flow beside it the check caught 26 of 30 (run m3); with
-other checks beside it, 25 (CI trial c1, trial m4 and run f5). The six other
+With only the layout flow beside it the check caught 26 of 30 (run m3 and
+CI trial c2); with other checks beside it, 25 (CI trial c1, trial m4 and
+run f5). The six other
 survivors were run again with waveforms over all twelve bench runs, and
 none of them changes a port of the block (runs/m3_mutants.rst). The own
 check `make reset-hold-check`, every bench run in four states with that
@@ -99,6 +100,13 @@ that stands in for the sign-off's set-aside of mutant 22, the scan shift, the BI
 run and the IDCODE read on the final netlist, clock skew and insertion
 delay, utilization, the idle and half-load power ratios, the supply taps,
 and slack after placement and routing that signoff/pending does not list.
+
+The checks run side by side (make -j 8) and took 24 minutes (1,445 s)
+in CI trial c2, from a fresh clone of commit 6e1bfb7 with an empty HOME,
+on this 15-core machine with one single-threaded job beside it. The mutant
+check runs beside the layout flow alone and the other checks start after
+it, because its analysis of mutant 22 is cut off on a loaded machine (it
+caught 26 of 30 in c2).
 
 `make signoff` rebuilds every stage, writes and reads the hand-off views,
 draws the pictures, runs the own checks and the full sign-off (37 minutes
