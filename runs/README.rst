@@ -260,6 +260,26 @@ global route after placement. Area is placed standard cells, macros apart.
      -
      -
      - h1_handoff.rst
+   * - f6
+     - LANES 12, RTL freeze
+     - make signoff from a clean checkout of 7694e5b: every stage, views, own checks, full sign-off; SIGNOFF OPEN, mutants 25 of 30
+     - +0.237 (sign-off, all modes)
+     - 0
+     - +0.097 (sign-off, all modes)
+     -
+     - 0 (sign-off, f6)
+     - 1.782
+     - v1_release.rst
+   * - v1
+     - LANES 12, RTL freeze
+     - release 1.0: signoff run --release on the files of f6; SIGNOFF PASS, mutants 26 of 30
+     - +0.237 (sign-off, all modes)
+     - 0
+     - +0.097 (sign-off, all modes)
+     -
+     - 0 (sign-off, v1)
+     - 1.782
+     - v1_release.rst
 
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the
@@ -268,6 +288,9 @@ lane band).
 Pictures of run r7: layout.png and layout_small.png (the routed block),
 congestion.png (a global route of its tree's database, which r7 shares
 with r6, by OpenROAD with the flow's layer settings) and ir_map.png (static drop at 1.25 times full load,
-from the IR check of run f5, record w1). signoff.csv holds the figures of runs f3, f4
-and f5, which were equal, written by ``signoff run --record``.
+from the IR check of run f5, record w1). Run f6 rebuilt the layout from a
+clean checkout and drew the same pictures and IR map, byte for byte.
+signoff.csv holds the figures of runs f3, f4 and f5, which were equal,
+written by ``signoff run --record``; runs f6 and v1 found every figure
+equal to it (their record check, 26 of 26).
 
