@@ -11,10 +11,11 @@ synthesize = SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" SY
 # options of its tree builder, and its own repair on extracted wires after
 # detailed routing. CTS_ARGS reaches the flow unexpanded, because its values
 # come from flow/config.mk.
-layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(LAYOUT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+layout_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(1) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	CTS_ARGS="-sink_clustering_size \$$(CTS_CLUSTER_SIZE) -max_skew \$$(CTS_MAX_SKEW) -latency_as_skew" \
-	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl $(1)
+	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl $(2)
+layout = $(call layout_in,$(LAYOUT),$(1))
 
 # DEF of database $(1) as $(2)
 write_def = DATABASE=$(1) DEF_FILE=$(2) $(LAYPNR) -exit flow/write_def.tcl
@@ -58,3 +59,10 @@ handoff_views = CORNER=$(1) MODE=$(2) MODE_SDC=constraints/$(2).sdc VIEWS=$(3) D
 
 # the same check on the final netlist, in a work folder of its own
 final_equivalence = EQCHECK_WORK=build/equivalence_final $(call equivalence,$(1),$(2))
+
+# a script of the ECO in the flow's settings of layout folder $(1), whose
+# variables the flow writes first; SCRIPTS_DIR, PLATFORM_DIR and UTILS_DIR
+# are written relative to the flow's folder
+eco_step = $(call layout_in,$(1),vars) >/dev/null && { set -a; . $(1)/objects/ihp-sg13g2/bmr/base/vars.sh 2>/dev/null; set +a; } && \
+	SCRIPTS_DIR=$(FLOW_HOME)/scripts PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 UTILS_DIR=$(FLOW_HOME)/util \
+	ECO_REPAIR_TCL=$(CURDIR)/tools/eco_repair.tcl $(LAYPNR) -threads $(THREADS) -exit $(2) 2>&1 | tee $(3)
