@@ -264,7 +264,7 @@ ir-map:
 		--png $(CHECK_LOGS)/final/ir_map.png --report $(CHECK_LOGS)/final/ir_map.txt
 
 # own checks of the routed block, and the hand-off views
-include scripts/netsim.mk scripts/layout_checks.mk scripts/power.mk scripts/handoff.mk
+include scripts/netsim.mk scripts/layout_checks.mk scripts/power.mk scripts/handoff.mk scripts/eco.mk
 
 # the final netlist against the RTL, with scan held off
 .PHONY: final-equivalence

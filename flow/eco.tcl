@@ -1,0 +1,78 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_start.odb 5_eco_start.sdc
+set flow_dir [file dirname [info script]]
+set block [ord::get_db_block]
+source $flow_dir/scan_nets.tcl
+
+# routing layers and capacity as in the flow
+source $flow_dir/global_route.tcl
+source $flow_dir/routing.tcl
+
+# Fillers give way where the new cells need room and are laid again at the
+# end. Those that come back in the same place keep their names.
+set fillers [open $::env(ECO_REPORT_DIR)/fillers_before.txt w]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        lassign [$inst getLocation] x y
+        puts $fillers "[$inst getName] [[$inst getMaster] getName] $x $y"
+    }
+}
+close $fillers
+remove_fillers
+
+set eco_touched [dict create]
+global_route -start_incremental
+source $flow_dir/eco_patch.tcl
+source $flow_dir/scan_nets.tcl
+source $flow_dir/eco_scan.tcl
+
+# wires of every net whose pins changed are routed again
+set rerouted 0
+foreach name [lsort [dict keys $eco_touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+utl::report "nets routed again: $rerouted"
+set touched_file [open $::env(ECO_REPORT_DIR)/nets_rerouted.txt w]
+puts $touched_file [join [lsort [dict keys $eco_touched]] \n]
+close $touched_file
+global_route -end_incremental -congestion_report_file $::env(ECO_REPORT_DIR)/congestion.rpt
+
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(ECO_REPORT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $::env(RESULTS_DIR)/5_eco_route.odb
+
+# Repair on extracted wires, by the router's own command, may size and
+# buffer only the new cells and the nets that were routed again. Every other
+# cell is held in size and place.
+set new_cells [dict create]
+foreach cell $eco_cells { dict set new_cells [lindex $cell 0] 1 }
+foreach register $eco_registers { dict set new_cells [lindex $register 0] 1 }
+set held [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $new_cells [$inst getName]]} continue
+    dict set held $inst [$inst getPlacementStatus]
+    $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] ni {FIXED LOCKED FIRM COVER}} { $inst setPlacementStatus LOCKED }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $eco_touched [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+source $::env(ECO_REPAIR_TCL)
+dict for {inst status} $held {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus $status
+}
+foreach net $held_nets { $net setDoNotTouch 0 }
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas -report_file $::env(ECO_REPORT_DIR)/antennas.log
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

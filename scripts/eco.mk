@@ -1,0 +1,139 @@
+# Release 1.1, the BIST data backgrounds, made as an ECO on the routed
+# database of release 1.0. The RTL and bench change is a patch that is
+# applied to a copy; the copy is synthesized with the settings of 1.0, and
+# its netlist is the reference for the changed logic and for equivalence.
+
+ECO := build/bmr_eco1
+ECO_SOURCE := $(ECO)/src
+ECO_PATCH := eco/bist_backgrounds.patch
+ECO_LAYOUT := $(ECO)/layout
+ECO_RESULTS := $(ECO_LAYOUT)/results/ihp-sg13g2/bmr/base
+ECO_REPORTS := $(ECO)/reports
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_SCRIPTS := flow/eco.tcl flow/eco_patch.tcl flow/eco_scan.tcl flow/scan_nets.tcl flow/global_route.tcl flow/routing.tcl \
+	tools/eco_repair.tcl
+KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ECO_LIBERTY := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: eco-source eco-synth eco-final eco-bench-check eco-signoff
+
+# the patched copy of rtl/ and tb/
+$(ECO)/source.key: FORCE
+	@$(call digest,$(RTL_FILES) $(shell find tb -type f | sort) $(ECO_PATCH),source)
+
+$(ECO_SOURCE)/patched: $(ECO)/source.key
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --forward --batch --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+eco-source: $(ECO_SOURCE)/patched
+
+# synthesis of the whole copy, with the settings of 1.0
+$(ECO)/synth.key: $(ECO)/source.key FORCE
+	@$(call digest,$< $(SDC_FILES) tools/synth.tcl,$(call synthesize,x))
+
+$(ECO)/synth.v: RTL_FILES := $(ECO_RTL_FILES)
+$(ECO)/synth.v: $(ECO)/synth.key $(ECO_SOURCE)/patched
+	$(call synthesize,$(ECO))
+
+eco-synth: $(ECO)/synth.v
+
+# the changed logic: every pin whose function differs from 1.0's netlist,
+# and the cells of the new netlist behind those pins
+$(ECO)/patch.tcl: $(ECO)/synth.v $(BUILD)/synth.v scripts/eco_diff.py
+	mkdir -p $(ECO_REPORTS)
+	python3 scripts/eco_diff.py --old $(BUILD)/synth.v --new $(ECO)/synth.v $(addprefix --liberty ,$(ECO_LIBERTY)) \
+		--out $@ --report $(ECO_REPORTS)/difference.txt
+
+# Repair margins of the ECO: the setup margin of the flow's repair after
+# routing, and a larger hold margin. With the flow's 0.05 ns the repair
+# ended at +0.106 ns of hold where the sign-off read -0.023 ns at the fast
+# corner, into a check stage on the new branch of the engine's clock
+# (trial e0c).
+ECO_SETUP_MARGIN := 0.3
+ECO_HOLD_MARGIN := 0.15
+
+# The ECO starts from the final database of 1.0, and the flow's own last
+# steps write the final report, the DEF, the netlist, the parasitics and the
+# GDS from the database that it leaves.
+$(ECO)/final.key: $(ECO)/patch.tcl $(BUILD)/final.gds FORCE
+	@$(call digest,$(ECO)/patch.tcl $(RESULTS)/6_final.def $(ECO_SCRIPTS) flow/config.mk,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(call eco_step,x,x,x))
+
+$(ECO)/final.gds: $(ECO)/final.key
+	rm -rf $(ECO_LAYOUT) $(ECO_REPORTS)/eco
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)/eco
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
+	ECO_PATCH=$(CURDIR)/$(ECO)/patch.tcl ECO_REPORT_DIR=$(CURDIR)/$(ECO_REPORTS)/eco \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		$(call eco_step,$(ECO_LAYOUT),flow/eco.tcl,$(ECO_REPORTS)/eco/eco.log)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call layout_in,$(ECO_LAYOUT),-j1 do-6_final.sdc do-6_report do-gds)
+	cp $(ECO_RESULTS)/6_final.def $(ECO)/final.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO)/final.v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO)/final.spef
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+eco-final: $(ECO)/final.gds
+
+# the lock, the design and the bench of the copy, as CI runs them for 1.0
+eco-bench-check: $(ECO_SOURCE)/patched
+	signoff run signoff/bmr_eco1.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
+
+eco-signoff: $(ECO)/final.gds
+	signoff run signoff/bmr_eco1.toml
+
+# the flow writes these with the GDS
+$(ECO)/final.v $(ECO)/final.def $(ECO)/final.spef: $(ECO)/final.gds ;
+
+# Own checks of release 1.1, as 1.0's own checks run them, on the ECO's
+# final netlist with the patched bench
+ECO_BENCH := $(ECO_SOURCE)/rtl/bmr_pkg.sv $(ECO_SOURCE)/tb/bmr_ref_pkg.sv $(ECO_SOURCE)/tb/bmr_tb.sv
+ECO_CHECKS := $(ECO)/checks
+ECO_FAULT_RUNS := bist_bridge bist_faults
+
+.PHONY: eco-own-checks eco-final-checks eco-fault-checks eco-equivalence eco-gating-check eco-power-check eco-ir-map
+eco-own-checks: eco-final-checks eco-fault-checks eco-equivalence eco-gating-check eco-power-check
+
+eco-final-checks: $(ECO)/final.v $(ECO_SOURCE)/patched
+	$(MAKE) --no-print-directory final-checks FINAL_NETLIST=$(ECO)/final.v BENCH_FILES="$(ECO_BENCH)" \
+		FINAL_LOGS=$(ECO_CHECKS)/final X_CHECK_BENCH=$(ECO_SOURCE)/tb/x_check_tb.sv
+
+# Memory faults made by the fault probe, a second top beside the bench: on
+# the patched RTL, and on the ECO's final netlist, whose macro names the
+# probe takes with NETLIST defined. Each run must end in BENCH PASS with the
+# probe's summary line.
+eco-fault-checks: $(ECO)/final.v $(ECO_SOURCE)/patched
+	mkdir -p $(ECO_CHECKS)/faults
+	set -e; for run in $(ECO_FAULT_RUNS); do \
+		(cd $(ECO_SOURCE) && ln -sfn $(CURDIR)/tests tests && \
+			$(call simulate_bench_probe,bist_fault_probe,tb/bist_fault_probe.sv,,+test=$$run +seed=$(SEED))) \
+			> $(ECO_CHECKS)/faults/rtl_$$run.log 2>&1 || true; \
+		$(call simulate_netlist,bmr_tb --top bist_fault_probe,$(ECO_BENCH) $(ECO_SOURCE)/tb/bist_fault_probe.sv,$(ECO)/final.v,-DNETLIST +test=$$run +seed=$(SEED)) \
+			> $(ECO_CHECKS)/faults/netlist_$$run.log 2>&1 || true; \
+		for log in rtl netlist; do \
+			file=$(ECO_CHECKS)/faults/$${log}_$$run.log; \
+			grep -q '^BENCH PASS' $$file && grep -q '^BIST FAULT PROBE' $$file && ! grep -q 'BENCH FAIL' $$file \
+				|| { tail -5 $$file; echo "FAULT CHECK FAIL: $$run on the $$log"; exit 1; }; \
+			echo "$$run on the $$log: $$(grep '^BIST FAULT PROBE' $$file)"; \
+		done; \
+	done
+
+# the final netlist against the patched RTL, with scan held off
+eco-equivalence: $(ECO)/final.v $(ECO)/synth.v
+	$(call equivalence_in,$(ECO)/equivalence,$(ECO_RTL_FILES),$(ECO)/final.v,$(ECO)/hints)
+
+eco-gating-check: $(ECO)/final.v $(ECO)/synth.v
+	python3 scripts/gated_flops.py $(ECO)/final.v $(ECO)/synth.v
+
+eco-power-check: $(ECO)/final.v $(ECO)/final.spef $(ECO_SOURCE)/patched
+	$(MAKE) --no-print-directory power-check POWER=$(ECO)/power POWER_NETLIST=$(ECO)/final.v \
+		POWER_SPEF=$(ECO)/final.spef POWER_BENCH="$(ECO_BENCH)"
+
+# IR drop at 1.25 times full load, from the full sign-off run of the ECO
+eco-ir-map:
+	$(MAKE) --no-print-directory ir-map IR_RESULTS=build/signoff/bmr_eco1/ir CHECK_LOGS=$(ECO_CHECKS)
