@@ -272,8 +272,8 @@ rise of reg_ack.
    * - 0x07
      - VERSION
      - read
-     - 0x424D0100
-     - fixed version word
+     - 0x424D0101
+     - fixed word that identifies the release (see Releases)
 
 Bits that a register does not list read 0 and ignore writes. Addresses 0x08
 to 0x3F read 0 and ignore writes. A write to a read-only register is ignored.
@@ -314,6 +314,11 @@ Concurrent requests
      - The pair that has begun is filled in full, every pair in flight is
        sent in full, and then the BIST runs. The streams reopen once the
        histograms have been cleared after it.
+   * - A BIST start while a BIST run is in progress
+     - The new start is held pending and the run in progress completes.
+       Its result is then cleared, and a new full run starts after the
+       histograms have been cleared. STATUS bit 1 stays set until the new
+       run ends, and the result then held is that of the new run.
    * - One stream far ahead of the other
      - The stream that is ahead stalls after 256 beats of the open pair.
 
@@ -347,7 +352,8 @@ edge of TCK and is 0 outside the Shift-IR and Shift-DR states.
        a BIST run
    * - 0b1001
      - BIST_STATUS
-     - status (18 bits): 15:0 fail bits, 16 done, 17 running
+     - status (18 bits): 15:0 fail bits, 16 done, 17 running. The fail
+       bits read 0 until done is set.
    * - 0b1111
      - BYPASS
      - bypass (1 bit)
@@ -356,7 +362,35 @@ Other codes select the bypass register. The block has no board-level pins, so
 EXTEST and SAMPLE/PRELOAD select the bypass register and the chip's boundary
 register is left to the pad ring.
 
-The identification register reads 0x1B3E1001: version 0x1 in 31:28, part
+The identification register reads 0x2B3E1001: version 0x2 in 31:28, part
 number 0xB3E1 in 27:12, manufacturer field 0 in 11:1, and 1 in bit 0. The
 manufacturer field is set at chip integration through the ``IDCODE``
 parameter of ``bmr``.
+
+Releases
+--------
+
+Release 1.1 runs the memory BIST twice, first on solid words as release 1.0
+did and then on a checkerboard background, so a BIST run takes about twice as
+long. The March sequence and the run length are given in the Test section of
+the specification. The ports, their timing, the modes and clocks, the
+registers other than VERSION and the TAP instructions are those of release
+1.0, and so is every outcome in the table of concurrent requests. The scan
+chains contain 20 more flops, all in the BIST engine, and the integration
+description gives their lengths. Software can tell the releases apart
+by the VERSION register or the identification register.
+
+.. list-table:: Release identification
+   :header-rows: 1
+
+   * - Release
+     - VERSION (0x07)
+     - Identification register
+   * - 1.0
+     - 0x424D0100
+     - 0x1B3E1001
+   * - 1.1
+     - 0x424D0101
+     - 0x2B3E1001
+
+Both identification values are given with the default manufacturer field.

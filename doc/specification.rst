@@ -147,7 +147,7 @@ with ref12[m] = 0 for m outside 0 to 511. A term is at most 2^23 in size, so
 the 34-bit signed accumulators of a lane (real and imaginary) never wrap.
 
 The magnitude of each lag is the alpha-max-plus-beta-min estimate
-M[k] = max(|re|, |im|) + (min(|re|, |im|) >> 2), an unsigned 34-bit value.
+M[k] = max(\|re\|, \|im\|) + (min(\|re\|, \|im\|) >> 2), an unsigned 34-bit value.
 
 Peak pick
 ~~~~~~~~~
@@ -160,8 +160,8 @@ The shift is a signed value in units of 1/64 pixel:
 - Otherwise, if k* is -12 or +11, the shift is 64 k* and the record's edge flag is set.
 - Otherwise, with Mm = M[k*-1], Mp = M[k*+1], num = Mp - Mm and
   den = 2 M[k*] - Mm - Mp (never negative), the shift is
-  64 k* + sign(num) * floor(32 |num| / den), and 64 k* when den is 0.
-  The quotient lies between 0 and 32, because |num| <= den.
+  64 k* + sign(num) * floor(32 \|num\| / den), and 64 k* when den is 0.
+  The quotient lies between 0 and 32, because \|num\| <= den.
 
 Because ties go to the lower lag, den is at least 1 for an interior peak and
 the quotient never reaches -32. The shift therefore lies between -768 and
@@ -594,9 +594,20 @@ pins at the core clock:
 
    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
-with 0 and 1 meaning all-zero and all-one words. The single-port macros and
-port A of the two-port macros run together, then port B of the two-port
-macros. A macro fails if any read differs from the expected word. ``mbist``
+The sequence runs twice. In the first pass 0 and 1 mean all-zero and all-one
+words. The second pass uses the checkerboard background, in which every odd
+bit of the written and the expected word is inverted (bits numbered from 0),
+so 0 stands for 0xAAAAAAAA and 1 for 0x55555555. Two neighbouring bits of a
+word then hold different values, which detects a bridge between adjacent bit
+lines or a coupling fault between neighbouring columns that solid words miss.
+In each pass the single-port macros and port A of the two-port macros run
+together, and then port B of the two-port macros.
+
+A macro fails if any bit of any read differs from the expected word. The read
+check has three stages: the macro's read register, a compare stage placed
+beside each macro that registers one mismatch bit for it, and the result. A
+run ends only after its last read has passed all three. It keeps the engine
+busy (BIST_STATUS bit 17 and STATUS bit 1) for 10,244 clk cycles. ``mbist``
 holds MEN and BIST_MEN low for one cycle on either side of every change of
 BIST_EN.
 
@@ -607,6 +618,28 @@ Then ``mbist`` runs, both histograms are cleared, every slot is marked empty,
 and the streams open again. The start request is held on the ``tck`` side
 until the ``clk`` side acknowledges it, so a core reset does not lose a
 request made during it.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 adds the checkerboard pass to the memory BIST. It was made as a
+change to the routed layout of release 1.0, and the outline, pins, supply
+taps, port budgets, modes and clocks are those of release 1.0. Release 1.0
+differs as follows:
+
+- It ran the March C- sequence once, on solid words only, in 5,123 cycles.
+- It checked reads in two stages, from the macro's read register straight
+  into the result, and the engine waited one cycle less at the end of a run.
+- Its scan chains held 20 fewer flops. The flops added in release 1.1 are
+  all in the BIST engine, and the integration description gives the chain
+  lengths.
+
+The VERSION register and the identification register read new values in
+release 1.1, and the interface description lists those of both releases.
+The BIST_RESULT and STATUS registers and the TAP's BIST_START and
+BIST_STATUS instructions keep their meaning. A core reset during a run
+abandons it and clears its result, and trst_n leaves a run and its result in
+place, in both releases.
 
 Power
 -----
