@@ -54,7 +54,7 @@ stage_report = STAGE_LAYOUT=$(1) REPORT_DIR=$(2) CORNER=$(3) PARASITICS=$(4) EXT
 
 # hand-off views at corner $(1) with the constraints of mode $(2); $(3) is
 # all (Liberty, LEF, SPEF, netlist), liberty or constraints
-handoff_views = CORNER=$(1) MODE=$(2) MODE_SDC=constraints/$(2).sdc VIEWS=$(3) DATABASE=$(RESULTS)/6_final.odb \
+handoff_views = CORNER=$(1) MODE=$(2) MODE_SDC=constraints/$(2).sdc VIEWS=$(3) DATABASE=$(HANDOFF_RESULTS)/6_final.odb \
 	HANDOFF_DIR=$(HANDOFF) $(LAYPNR) -threads $(THREADS) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log
 
 # the same check on the final netlist, in a work folder of its own
