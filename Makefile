@@ -133,14 +133,17 @@ ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target CI_STAGED=1 ci-checks
 
 CI_LATER := layout-signoff reset-hold-check early floorplan-check equivalence slack-check gating-check x-check scan-check \
-	route-check power-check clock-check final-equivalence final-checks utilization-check power-taps-check
-ci-checks: bench-check final model-check place $(CI_LATER)
+	route-check power-check clock-check final-equivalence final-checks utilization-check power-taps-check \
+	eco-final eco-layout-check
+ci-checks: bench-check eco-bench-check final model-check place $(CI_LATER)
 
 # The mutant check's analysis of a survivor stops at a fixed limit of CPU
 # time, which it exceeds on a loaded machine (runs m3 and c1). In CI only the
 # layout flow runs beside it, and the other checks wait until it has ended.
+# The mutant checks of 1.0 and of the ECO's copy run one after the other.
 ifdef CI_STAGED
-$(CI_LATER): | bench-check
+eco-bench-check: | bench-check
+$(CI_LATER): | bench-check eco-bench-check
 endif
 
 model-check:
@@ -250,9 +253,11 @@ $(PICTURES)/congestion.png: $(BUILD)/cts.def flow/congestion_picture.tcl flow/ro
 # every stage from synthesis, the views, the own scripts and the full sign-off
 own-checks: final-checks final-equivalence clock-check utilization-check power-check power-taps-check reset-hold-check
 
-signoff: final handoff handoff-read routed-pictures own-checks
+signoff: final handoff handoff-read routed-pictures own-checks eco-final eco-handoff eco-pictures eco-own-checks
 	signoff run signoff/bmr.toml
 	$(MAKE) ir-map
+	signoff run signoff/bmr_eco1.toml
+	$(MAKE) eco-ir-map
 
 # IR drop at 1.25 times full load, from the full sign-off run's IR check at
 # the typical corner (1.20 V)

@@ -339,7 +339,7 @@ proc clock_leaf {gate inst} {
 # on a branch of its own, which starts with a buffer on the nearest leaf and
 # gets its tree once the register is placed.
 set clock_branches [dict create]
-set branch_distance [expr {100 * [$block getDbUnitsPerMicron]}]
+set branch_distance [expr {500 * [$block getDbUnitsPerMicron]}]
 proc clock_branch {gate inst} {
     global clock_branches branch_distance foreign_registers
     set block [ord::get_db_block]

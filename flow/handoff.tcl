@@ -35,7 +35,9 @@ if {$::env(VIEWS) eq "constraints"} {
     exit
 }
 
-write_timing_model -library_name bmr_$corner -cell_name bmr $out/bmr_$corner.lib
+# the func views keep the names of release 1.0
+set view [expr {$::env(MODE) eq "func" ? "bmr_$corner" : "bmr_$::env(MODE)_$corner"}]
+write_timing_model -library_name $view -cell_name bmr $out/$view.lib
 
 if {$::env(VIEWS) eq "all"} {
     write_verilog $out/bmr.v

@@ -49,27 +49,30 @@ $(ECO)/patch.tcl: $(ECO)/synth.v $(BUILD)/synth.v scripts/eco_diff.py
 	python3 scripts/eco_diff.py --old $(BUILD)/synth.v --new $(ECO)/synth.v $(addprefix --liberty ,$(ECO_LIBERTY)) \
 		--out $@ --report $(ECO_REPORTS)/difference.txt
 
-# Repair margins of the ECO: the setup margin of the flow's repair after
-# routing, and a larger hold margin. With the flow's 0.05 ns the repair
-# ended at +0.106 ns of hold where the sign-off read -0.023 ns at the fast
-# corner, into a check stage on the new branch of the engine's clock
-# (trial e0c).
+# Settings of the ECO. The repair on extracted wires aims at the setup
+# margin of the flow's own repair after routing, and at a hold margin of
+# 0.1 ns with the sign-off's derates. The hold of each new register is then
+# read on wires from a SPEF, and a delay cell of the kind below goes before
+# every D pin with less than the pad margin (trial e0g).
 ECO_SETUP_MARGIN := 0.3
-ECO_HOLD_MARGIN := 0.15
+ECO_HOLD_MARGIN := 0.1
+ECO_PAD_HOLD_MARGIN := 0.3
+ECO_PAD_CELL := sg13g2_dlygate4sd3_1
 
 # The ECO starts from the final database of 1.0, and the flow's own last
 # steps write the final report, the DEF, the netlist, the parasitics and the
 # GDS from the database that it leaves.
 $(ECO)/final.key: $(ECO)/patch.tcl $(BUILD)/final.gds FORCE
-	@$(call digest,$(ECO)/patch.tcl $(RESULTS)/6_final.def $(ECO_SCRIPTS) flow/config.mk,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(call eco_step,x,x,x))
+	@$(call digest,$(ECO)/patch.tcl $(RESULTS)/6_final.def $(ECO_SCRIPTS) flow/config.mk,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_PAD_HOLD_MARGIN) $(ECO_PAD_CELL) $(call eco_step,x,x,x))
 
 $(ECO)/final.gds: $(ECO)/final.key
 	rm -rf $(ECO_LAYOUT) $(ECO_REPORTS)/eco
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)/eco
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
-	ECO_PATCH=$(CURDIR)/$(ECO)/patch.tcl ECO_REPORT_DIR=$(CURDIR)/$(ECO_REPORTS)/eco \
+	export ECO_PATCH=$(CURDIR)/$(ECO)/patch.tcl ECO_REPORT_DIR=$(CURDIR)/$(ECO_REPORTS)/eco \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_PAD_HOLD_MARGIN=$(ECO_PAD_HOLD_MARGIN) ECO_PAD_CELL=$(ECO_PAD_CELL); \
 		$(call eco_step,$(ECO_LAYOUT),flow/eco.tcl,$(ECO_REPORTS)/eco/eco.log)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(call layout_in,$(ECO_LAYOUT),-j1 do-6_final.sdc do-6_report do-gds)
@@ -137,3 +140,26 @@ eco-power-check: $(ECO)/final.v $(ECO)/final.spef $(ECO_SOURCE)/patched
 # IR drop at 1.25 times full load, from the full sign-off run of the ECO
 eco-ir-map:
 	$(MAKE) --no-print-directory ir-map IR_RESULTS=build/signoff/bmr_eco1/ir CHECK_LOGS=$(ECO_CHECKS)
+
+# Hand-off 1.1: every view of 1.0 from the ECO's database, and Liberty views
+# of mode shift at the three corners, each read once as the chip will
+ECO_HANDOFF := build/handoff_eco1
+.PHONY: eco-handoff
+eco-handoff: $(ECO)/final.gds
+	$(MAKE) --no-print-directory handoff handoff-read HANDOFF=$(ECO_HANDOFF) HANDOFF_BUILD=$(ECO) \
+		HANDOFF_RESULTS=$(ECO_RESULTS) LIBERTY_MODES=shift
+
+# The sign-off's layout checks and the frozen check on the ECO's layout, as
+# CI runs them for 1.0
+.PHONY: eco-layout-check
+eco-layout-check: $(ECO)/final.gds $(ECO)/synth.v
+	signoff run signoff/bmr_eco1.toml -j 8 --only placement,macros,grid,routing,antenna,frozen --out build/signoff/eco_layout
+
+# routed layout of the ECO with the changed cells marked
+.PHONY: eco-pictures
+eco-pictures: $(ECO)/pictures/eco.png
+
+$(ECO)/pictures/eco.png: $(ECO)/final.def flow/eco_pictures.tcl
+	mkdir -p $(@D)
+	ROUTED_DEF=$(ECO)/final.def ECO_ADDED=$(ECO_REPORTS)/eco/cells_added.txt PICTURE_DIR=$(@D) QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/eco_pictures.tcl

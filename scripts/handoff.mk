@@ -3,11 +3,17 @@
 # views for chip integration, one corner a session
 HANDOFF := build/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_BUILD := $(BUILD)
+HANDOFF_RESULTS := $(RESULTS)
 MODES := func capture shift bist
+# Liberty views of other modes than func, at every corner
+LIBERTY_MODES :=
 CORNER_VIEWS := $(foreach corner,slow typ fast,$(HANDOFF)/bmr_$(corner).lib)
+MODE_LIBERTY_VIEWS := $(foreach mode,$(LIBERTY_MODES),$(foreach corner,slow typ fast,$(HANDOFF)/bmr_$(mode)_$(corner).lib))
 MODE_VIEWS := $(foreach mode,$(MODES),$(HANDOFF)/bmr_$(mode).sdc)
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,bmr.gds bmr.def bmr.odb bmr.lef bmr.v bmr.spef) $(CORNER_VIEWS) $(MODE_VIEWS)
-HANDOFF_INPUTS := $(BUILD)/final.gds flow/handoff.tcl $(SDC_FILES)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,bmr.gds bmr.def bmr.odb bmr.lef bmr.v bmr.spef) $(CORNER_VIEWS) \
+	$(MODE_LIBERTY_VIEWS) $(MODE_VIEWS)
+HANDOFF_INPUTS := $(HANDOFF_BUILD)/final.gds flow/handoff.tcl $(SDC_FILES)
 
 .PHONY: handoff signoff own-checks
 handoff: $(HANDOFF)/MANIFEST
@@ -15,18 +21,18 @@ handoff: $(HANDOFF)/MANIFEST
 $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(notdir $(HANDOFF_VIEWS))
 
-$(HANDOFF)/bmr.gds: $(BUILD)/final.gds
+$(HANDOFF)/bmr.gds: $(HANDOFF_BUILD)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/bmr.def: $(BUILD)/final.def
+$(HANDOFF)/bmr.def: $(HANDOFF_BUILD)/final.def
 	mkdir -p $(@D)
 	cp $< $@
 
 # the router's own database, which only the router reads
-$(HANDOFF)/bmr.odb: $(BUILD)/final.gds
+$(HANDOFF)/bmr.odb: $(HANDOFF_BUILD)/final.gds
 	mkdir -p $(@D)
-	cp $(RESULTS)/6_final.odb $@
+	cp $(HANDOFF_RESULTS)/6_final.odb $@
 
 # The slow corner's session extracts the SPEF that every other session reads,
 # and writes the netlist and the LEF, whose obstructions are then cut from the
@@ -41,6 +47,10 @@ $(HANDOFF)/bmr_typ.lib $(HANDOFF)/bmr_fast.lib: $(HANDOFF)/bmr_%.lib: $(HANDOFF_
 	mkdir -p $(HANDOFF_LOGS)
 	$(call handoff_views,$*,func,liberty)
 
+$(MODE_LIBERTY_VIEWS): $(HANDOFF)/bmr_%.lib: $(HANDOFF_INPUTS) $(HANDOFF)/bmr.spef
+	mkdir -p $(HANDOFF_LOGS)
+	$(call handoff_views,$(lastword $(subst _, ,$*)),$(firstword $(subst _, ,$*)),liberty)
+
 $(MODE_VIEWS): $(HANDOFF)/bmr_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF)/bmr.spef
 	mkdir -p $(HANDOFF_LOGS)
 	$(call handoff_views,slow,$*,constraints)
@@ -52,12 +62,16 @@ $(MODE_VIEWS): $(HANDOFF)/bmr_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF)/bmr.spef
 HANDOFF_READ := $(HANDOFF)/read
 READINGS := scripts/handoff_read/common.tcl
 FLAT_READINGS := $(foreach corner,slow fast,$(foreach mode,$(MODES),$(HANDOFF_READ)/flat_$(corner)_$(mode).txt)) \
-	$(HANDOFF_READ)/flat_typ_func.txt
+	$(foreach mode,func $(LIBERTY_MODES),$(HANDOFF_READ)/flat_typ_$(mode).txt)
 MODEL_READINGS := $(foreach corner,slow typ fast,$(HANDOFF_READ)/model_$(corner).txt)
+MODE_MODEL_READINGS := $(foreach mode,$(LIBERTY_MODES),$(foreach corner,slow typ fast,$(HANDOFF_READ)/model_$(mode)_$(corner).txt))
 
 .PHONY: handoff-read
-handoff-read: $(HANDOFF_READ)/lef.txt $(FLAT_READINGS) $(MODEL_READINGS)
+handoff-read: $(HANDOFF_READ)/lef.txt $(FLAT_READINGS) $(MODEL_READINGS) $(MODE_MODEL_READINGS)
 	python3 scripts/handoff_read/compare.py $(HANDOFF_READ) 2>&1 | tee $(HANDOFF_READ)/compare.log
+	set -e; for mode in $(LIBERTY_MODES); do \
+		python3 scripts/handoff_read/compare.py $(HANDOFF_READ) --mode $$mode 2>&1 | tee $(HANDOFF_READ)/compare_$$mode.log; \
+	done
 
 $(HANDOFF_READ)/lef.txt: $(HANDOFF)/bmr.lef $(HANDOFF)/bmr.def scripts/handoff_read/lef.tcl
 	mkdir -p $(@D)
@@ -76,3 +90,9 @@ $(MODEL_READINGS): $(HANDOFF_READ)/model_%.txt: $(HANDOFF)/bmr_%.lib $(HANDOFF)/
 		$(HANDOFF_READ)/flat_%_func.txt scripts/handoff_read/model.tcl $(READINGS)
 	rm -f $@
 	CORNER=$* HANDOFF_DIR=$(HANDOFF) READ_DIR=$(@D) sta -no_init -exit scripts/handoff_read/model.tcl 2>&1 | tee $(@D)/model_$*.log
+
+$(MODE_MODEL_READINGS): $(HANDOFF_READ)/model_%.txt: $(HANDOFF)/bmr_%.lib $(MODE_VIEWS) $(FLAT_READINGS) \
+		scripts/handoff_read/model.tcl $(READINGS)
+	rm -f $@
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) HANDOFF_DIR=$(HANDOFF) READ_DIR=$(@D) \
+		sta -no_init -exit scripts/handoff_read/model.tcl 2>&1 | tee $(@D)/model_$*.log

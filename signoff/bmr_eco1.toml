@@ -811,3 +811,23 @@ except = [
     "u_mbist.expect_odd*",
 ]
 # end of the except list
+
+# Goals of the ECO on the frozen check's figures, set from trial e0h before
+# the recorded run: 1,055 cells of the synthesized difference, 20 registers,
+# 14 clock cells, 9 hold pads and 640 repair buffers added, with 3% more for
+# the repair, and only the traced cells of the changed logic removed
+[[goal]]
+figure = "cells_added"
+max = 1790
+
+[[goal]]
+figure = "cells_removed"
+max = 627
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4380

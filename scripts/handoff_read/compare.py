@@ -39,13 +39,15 @@ def main():
     parser = argparse.ArgumentParser(description="port slacks of the Liberty views against the flat timing of the block")
     parser.add_argument("read_dir", help="folder of the readings")
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
+    parser.add_argument("--mode", default="func", help="mode of the views; those of func have no mode in their names")
     arguments = parser.parse_args()
 
     try:
         readings = {}
         for corner in arguments.corners:
-            flat_path = os.path.join(arguments.read_dir, f"flat_{corner}_func.txt")
-            model_path = os.path.join(arguments.read_dir, f"model_{corner}.txt")
+            view = corner if arguments.mode == "func" else f"{arguments.mode}_{corner}"
+            flat_path = os.path.join(arguments.read_dir, f"flat_{corner}_{arguments.mode}.txt")
+            model_path = os.path.join(arguments.read_dir, f"model_{view}.txt")
             readings[corner] = (figures(flat_path), flat_path, figures(model_path), model_path)
 
         rows = [(label, name) for name, label in CHECKS]

@@ -1,16 +1,19 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 set corner [setting CORNER slow]
-set reading "model reading $corner"
+set mode [setting MODE func]
+set reading "model reading $corner $mode"
+# the func views keep the names of release 1.0
+set view [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 set handoff [setting HANDOFF_DIR build/handoff]
 set read_dir [setting READ_DIR $handoff/read]
 file mkdir $read_dir
 
 if {[catch {
     if {$corner ni {slow typ fast}} { fail "CORNER is '$corner', slow, typ or fast expected" }
-    set liberty $handoff/bmr_$corner.lib
-    set sdc $handoff/bmr_func.sdc
-    set flat_figures $read_dir/flat_${corner}_func.txt
+    set liberty $handoff/bmr_$view.lib
+    set sdc $handoff/bmr_$mode.sdc
+    set flat_figures $read_dir/flat_${corner}_$mode.txt
     foreach file [list $liberty $sdc $flat_figures] { need_file $file }
     set flat [read_figures $flat_figures]
 
@@ -46,7 +49,7 @@ if {[catch {
     }
     $iterator finish
     if {![llength $ports]} { fail "cell bmr of $liberty has no pins" }
-    set top_verilog $read_dir/bmr_top_$corner.v
+    set top_verilog $read_dir/bmr_top_$view.v
     set handle [open $top_verilog w]
     puts $handle "module bmr_top ([join $ports {, }]);"
     puts $handle [join $declarations \n]
@@ -55,7 +58,7 @@ if {[catch {
     read_verilog $top_verilog
     link_design bmr_top
 
-    # The block's constraints of mode func, less its name. Each port delay
+    # The block's constraints of the same mode, less its name. Each port delay
     # counts from a reference register inside the block, so it is moved by
     # that register's arrival in the flat reading, on the side (early or late)
     # that the flat timing takes. The derates stay, because the model's
@@ -81,7 +84,7 @@ if {[catch {
         lappend kept $line
     }
     if {$moved == 0} { fail "$sdc names no reference register" }
-    set top_sdc $read_dir/bmr_top_func_$corner.sdc
+    set top_sdc $read_dir/bmr_top_${mode}_$corner.sdc
     set handle [open $top_sdc w]
     puts $handle [join $kept \n]
     close $handle
@@ -110,11 +113,11 @@ if {[catch {
     if {$latest eq "none"} { fail "no stream output" }
     dict set figures clock_to_output.min $earliest
     dict set figures clock_to_output.max $latest
-    write_figures $read_dir/model_$corner.txt $figures
+    write_figures $read_dir/model_$view.txt $figures
     foreach name {input.setup input.hold output.setup output.hold clock_to_output.min clock_to_output.max} {
         puts [format "%-19s %8.3f ns" $name [dict get $figures $name]]
     }
 } message]} {
     fail [lindex [split $message \n] 0]
 }
-puts "MODEL READ PASS $corner"
+puts "MODEL READ PASS $corner $mode"
