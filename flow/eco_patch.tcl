@@ -302,56 +302,78 @@ foreach cell $eco_cells {
 
 # nets of the new logic
 set net_of [dict create]
-proc clock_leaf {gate inst} {
-    # the leaf net of the gate's tree that clocks the nearest old register,
-    # and its distance
+# Liberty's fanout limit, which binds the clock tree too
+set leaf_fanout 8
+
+# nets of a clock gate's tree, each with its distance from the gate in
+# inverters (even for the gate's own phase) and the driver's place
+proc tree_nets {gate} {
     set block [ord::get_db_block]
+    set gate_inst [$block findInst $gate]
+    if {$gate_inst eq "NULL"} { error "no clock gate $gate" }
+    set result {}
+    set queue [list [list [[$gate_inst findITerm GCLK] getNet] 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net inverted
+        set queue [lrange $queue 1 end]
+        lappend result [list $net $inverted [[[net_driver $net] getInst] getLocation]]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} $master]} continue
+            set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+            if {[$output getNet] eq "NULL"} continue
+            lappend queue [list [$output getNet] [expr {($inverted + [string match sg13g2_inv_* $master]) % 2}]]
+        }
+    }
+    return $result
+}
+
+# the nearest net of the gate's tree in its own phase that has room for one
+# more load, and its distance; leaves only, or any level
+proc tree_net {gate inst leaves_only} {
+    global leaf_fanout
     lassign [$inst getLocation] x y
     set best ""
     set best_distance 1e18
-    foreach other [$block getInsts] {
-        if {$other eq $inst || ![regexp {^sg13g2_s?df} [[$other getMaster] getName]]} continue
-        set clock_pin [$other findITerm CLK]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-        set net [$clock_pin getNet]
-        set source $net
-        while {1} {
-            set driver [net_driver $source]
-            if {$driver eq ""} break
-            set driver_inst [$driver getInst]
-            if {[$driver_inst getName] eq $gate} break
-            if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} [[$driver_inst getMaster] getName]]} { set driver ""; break }
-            set source [[$driver_inst findITerm A] getNet]
+    foreach entry [tree_nets $gate] {
+        lassign $entry net inverted place
+        if {$inverted || [llength [$net getITerms]] - 1 >= $leaf_fanout} continue
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK"} { incr sinks }
         }
-        if {$driver eq "" || [[$driver getInst] getName] ne $gate} continue
-        lassign [$other getLocation] ox oy
-        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$leaves_only && !$sinks} continue
+        lassign $place px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
             set best $net
         }
     }
-    if {$best eq ""} { error "no register on the tree of $gate" }
     list $best $best_distance
 }
 
-# A new register placed with another unit, far from its gate's tree, hangs
-# on a branch of its own, which starts with a buffer on the nearest leaf and
-# gets its tree once the register is placed.
+# A new register placed with another unit, far from its gate's tree, or
+# with no leaf of room near it, hangs on a branch of its own, which starts
+# with a buffer on the nearest net of the tree that has room and gets its
+# tree once the register is placed.
 set clock_branches [dict create]
 set branch_distance [expr {500 * [$block getDbUnitsPerMicron]}]
 proc clock_branch {gate inst} {
     global clock_branches branch_distance foreign_registers
     set block [ord::get_db_block]
-    lassign [clock_leaf $gate $inst] leaf distance
-    if {$distance <= $branch_distance || ![dict exists $foreign_registers $inst]} { return $leaf }
+    lassign [tree_net $gate $inst 1] leaf distance
+    if {$leaf ne "" && ($distance <= $branch_distance || ![dict exists $foreign_registers $inst])} { return $leaf }
     if {[dict exists $clock_branches $gate]} { return [lindex [dict get $clock_branches $gate] 0] }
+    lassign [tree_net $gate $inst 0] root distance
+    if {$root eq ""} { error "no net of the tree of $gate has room for a branch" }
     set index [dict size $clock_branches]
     set net [odb::dbNet_create $block eco1_clock_$index]
     $net setSigType CLOCK
-    set driver [net_driver $leaf]
+    set driver [net_driver $root]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco1_clock_buffer_$index]
-    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm A] connect $root
     [$buffer findITerm X] connect $net
     $buffer setLocation {*}[[$driver getInst] getLocation]
     dict set clock_branches $gate [list $net $buffer]

@@ -27,6 +27,7 @@ proc draw_changes {} {
         if {$inst ne "NULL"} { gui::highlight_inst $name 0 }
     }
     save_image -width 1600 $::env(PICTURE_DIR)/eco.png
+    save_image -width 800 $::env(PICTURE_DIR)/eco_small.png
 }
 
 gui::show draw_changes false

@@ -100,7 +100,7 @@ ECO_CHECKS := $(ECO)/checks
 ECO_FAULT_RUNS := bist_bridge bist_faults
 
 .PHONY: eco-own-checks eco-final-checks eco-fault-checks eco-equivalence eco-gating-check eco-power-check eco-ir-map
-eco-own-checks: eco-final-checks eco-fault-checks eco-equivalence eco-gating-check eco-power-check
+eco-own-checks: eco-final-checks eco-fault-checks eco-equivalence eco-gating-check eco-power-check eco-reset-hold-check
 
 eco-final-checks: $(ECO)/final.v $(ECO_SOURCE)/patched
 	$(MAKE) --no-print-directory final-checks FINAL_NETLIST=$(ECO)/final.v BENCH_FILES="$(ECO_BENCH)" \
@@ -163,3 +163,20 @@ $(ECO)/pictures/eco.png: $(ECO)/final.def flow/eco_pictures.tcl
 	mkdir -p $(@D)
 	ROUTED_DEF=$(ECO)/final.def ECO_ADDED=$(ECO_REPORTS)/eco/cells_added.txt PICTURE_DIR=$(@D) QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/eco_pictures.tcl
+
+# The reset-hold check of 1.0 on the patched copy: every bench run in four
+# states with u_phase_hist.target held as if it had no reset
+ECO_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["plusargs"]))')
+.PHONY: eco-reset-hold-check
+eco-reset-hold-check: $(ECO_SOURCE)/patched
+	@test -n "$(ECO_BENCH_RUNS)" || { echo "RESET HOLD FAIL: no bench runs in eco/design.json"; exit 1; }
+	mkdir -p $(ECO_CHECKS)/reset_hold
+	set -e; cd $(ECO_SOURCE); ln -sfn $(CURDIR)/tests tests; for run in $(ECO_BENCH_RUNS); do \
+		log=$(CURDIR)/$(ECO_CHECKS)/reset_hold/$${run#+test=}.log; \
+		$(call simulate_bench_probe,reset_hold_probe,tb/reset_hold_probe.sv,HOLD_REG=bmr_tb.dut.$(HOLD_REG) \
+			HOLD_RESET=bmr_tb.dut.$(HOLD_RESET),$$run) > $$log 2>&1 || { tail -5 $$log; echo "RESET HOLD FAIL: $$run"; exit 1; }; \
+		grep -q '^BENCH PASS' $$log && grep -q '^RESET HOLD PROBE' $$log && ! grep -q 'RESET HOLD FAIL' $$log \
+			|| { echo "RESET HOLD FAIL: $$run"; exit 1; }; \
+		echo "$$run: $$(grep '^RESET HOLD PROBE' $$log)"; \
+	done
+	@echo "RESET HOLD PASS: $(HOLD_REG) without its reset, $(words $(ECO_BENCH_RUNS)) runs of the patched bench"
