@@ -280,6 +280,38 @@ global route after placement. Area is placed standard cells, macros apart.
      - 0 (sign-off, v1)
      - 1.782
      - v1_release.rst
+   * - e0a to e0i
+     - release 1.1 patch, two and then three check stages
+     - trials of the ECO on the routed 1.0 database, placement, clock and
+       repair rules found one at a time
+     - -5.5 to +0.063 (e0a to e0h); +0.030 (e0i, sign-off)
+     -
+     - -0.107 to +0.085 (sign-off, e0d to e0i)
+     -
+     - 0 (router)
+     -
+     - e0_trials.rst
+   * - e1
+     - release 1.1 patch at e1a4393
+     - make eco-final: the ECO of trial e0i, GDS; 1,765 cells added, 627
+       removed, 0 moved, 4,210 nets rerouted
+     - +0.030 (sign-off, func and bist)
+     - 0
+     - +0.085 (sign-off, all modes)
+     -
+     - 0 (router)
+     - 1.797
+     - e1_eco.rst
+   * - f7
+     - release 1.1 patch at e1a4393
+     - full sign-off of bmr_eco1 on layout e1, recorded; SIGNOFF OPEN, mutants 25 of 30
+     - +0.030 (sign-off, func and bist)
+     - 0
+     - +0.085 (sign-off, all modes)
+     -
+     - 0 (sign-off, f7)
+     - 1.797
+     - f7_signoff.rst
 
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the
