@@ -182,3 +182,73 @@ Second review
        role clears the other histogram.
      - bench run regs (full, shift only, full on consecutive pairs), passed
        in run f4
+
+Review of the release 1.1 ECO
+-----------------------------
+
+The plan of release 1.1 (the checkerboard pass, made as an ECO on the routed
+database of release 1.0) was reviewed in the same way, from the requirements
+and the plan alone. The good memory, a bridge between two neighbouring bits
+and the coupling faults between neighbouring bits were found to be caught as
+intended. Each finding below was accepted and the plan changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - New cells placed near their loads pull each port's compare tree to
+       the fail flops, so that all 32 read-register outputs of every port
+       cross the die (about 640 new long nets), need buffers through the
+       lane band and toggle in func. A third check stage placed by its load
+       lands there too.
+     - high
+     - Each new compare cell takes a free site of its unit's old logic
+       beside the macro's read registers, so one mismatch bit per macro
+       crosses the die as in 1.0. The third stage sits beside its macro on
+       the engine's clock.
+     - ECO record e1: picture with the added cells marked, frozen figures,
+       nets rerouted, setup and hold in func and bist before and after;
+       the placement rules were found in trials e0a to e0f
+   * - E2
+     - Goals on added cells and rerouted nets taken from the synthesized
+       difference alone cannot be met: the odd write-data net reaches 320
+       BIST_DIN pins and needs a buffer tree, hold buffers appear at macro
+       pins, and the 1.0 write-data buffers exist only in the routed
+       database.
+     - medium
+     - Goals set before the recorded run from the ECO as designed, counted
+       in a kept trial (e0h), and removed cells found by tracing the
+       changed pins in the 1.0 database.
+     - goals on the frozen check's figures in the ECO's sign-off, run f7
+   * - E3
+     - The routed 1.0 database has a filler in every empty site, so the
+       new cells have no free site, and removing fillers breaks the frozen
+       placement check.
+     - low
+     - Fillers give way while the new cells are placed and are laid again
+       afterwards. The frozen check leaves fillers out (627 changes in the
+       trials, every one a removed cell of the changed logic), so only the
+       removed cells are listed under its except.
+     - frozen check, DRC and LVS of the ECO's GDS, run f7
+   * - E4
+     - The rule (invert every odd bit) and the quoted values disagreed, so
+       an RTL author and a bench author would disagree on every word of the
+       second pass.
+     - low
+     - Values corrected: 0xAAAAAAAA where 1.0 writes zeros, 0x55555555
+       where it writes ones.
+     - bench runs bist, bist_bridge and bist_faults on the patched RTL and
+       on the ECO's final netlist, run o4
+   * - E5
+     - With a third check stage and the 1.0 end of a run, the last read's
+       check never reaches the fail flop.
+     - low
+     - The engine settles one more cycle at the end of a run.
+     - bench run bist_faults, whose only faulty word is the last one read;
+       seen to fail on a copy without the extra cycle, passed in run o4

@@ -17,6 +17,74 @@ corner and ended ``SIGNOFF PASS``. The sign-off inside run f6, on the same
 files, ended open on one item, the mutant check (Open items). Behaviour at
 the ports is defined in the interface description and the specification.
 
+Release 1.1
+-----------
+
+Release 1.1 adds a checkerboard pass to the memory BIST, so that a bridge or
+a coupling fault between neighbouring bits of an SRAM word is found. It was
+made as an ECO on the routed database of release 1.0: the cells of the
+changed logic were removed, the new cells were placed in free sites beside
+them, and every other cell kept its place. For the chip the two releases
+differ only as the table below gives. The outline, the pins and their
+order, the supply taps, the power grid, the port budgets, the clocks and
+the modes are those of release 1.0, and the frozen check of the release 1.1
+sign-off compares them with the 1.0 database (run e1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - views
+     - ``build/handoff/`` (``make handoff``)
+     - ``build/handoff_eco1/`` (``make eco-handoff``), with Liberty views
+       of mode shift added (``bmr_shift_slow.lib``, ``bmr_shift_typ.lib``,
+       ``bmr_shift_fast.lib``) for the chip's scan timing
+   * - scan chains
+     - 8,656 flops, chains of 574 and 575 on clk, 37 on reg_clk
+     - 8,676 flops: the 20 new flops of the BIST engine join the clk
+       chains nearest to them, which then hold 574 to 579 flops (below)
+   * - BIST run
+     - 5,123 clk cycles
+     - 10,244 clk cycles (64.0 us at 160 MHz)
+   * - VERSION register
+     - 0x424D0100
+     - 0x424D0101
+   * - identification register
+     - 0x1B3E1001
+     - 0x2B3E1001
+
+.. list-table:: Scan chains of release 1.1 (run e1)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 5, 10, 12
+     - clk
+     - 574
+   * - 2, 3, 9, 13
+     - clk
+     - 575
+   * - 1, 4, 6
+     - clk
+     - 576
+   * - 7, 11, 14
+     - clk
+     - 577
+   * - 0, 8
+     - clk
+     - 579
+   * - 15
+     - reg_clk
+     - 37
+
+The test program must shift 579 bits a chain in release 1.1, and its BIST
+wait must allow for the longer run. Everything else in this manual holds for
+both releases, with the figures of release 1.0 where a section names its
+runs.
+
 Hand-off views
 --------------
 

@@ -341,6 +341,14 @@ its ``use`` bit clear.
      - 384, 128, 128
      - read registers
 
+In release 1.1 the ports are the same. A second pass of the engine sets
+``background``, the odd bits of every BIST data bus come from a register of
+their own (``din_odd``), which holds the complement of ``din`` in that pass,
+and each read word is compared bit by bit with the expected word. A register
+for each macro (``mismatch_held``), placed beside the macro, holds its
+mismatch bit for one cycle, and ``fail`` and ``failed`` take it from there.
+The state machine settles for one more cycle before EXIT.
+
 ``tap``
 
 .. list-table::

@@ -9,6 +9,10 @@ current A-line by it. It is one flat block in IHP SG13G2 with 16 SRAM macros,
 clocked at 160 MHz at the slow corner (1.08 V, 125 C), on an L-shaped outline
 around the FFT engine.
 
+Release 1.1 adds a checkerboard pass to the memory BIST as an ECO on the
+routed database of release 1.0 (section Release 1.1); it is not yet
+signed off.
+
 ![routed block](runs/layout_small.png)
 
 Release 1.0 is commit 7694e5b. `make signoff` rebuilt it from a clean
@@ -131,6 +135,73 @@ Changes since RTL freeze (b9f2ef9), none of them to rtl/:
 - the locked outline limit copied into the limits file, and the tool layer
   kept in tools/.
 
+## Release 1.1
+
+Release 1.1 adds a checkerboard pass to the memory BIST: the whole March C-
+sequence of 1.0 runs again with every odd bit of the written and expected
+word inverted, so that a bridge or a coupling fault between neighbouring
+bits of an SRAM word is found. The BIST of 1.0 passes such a bridge (the
+bench's bridge runs on the 1.0 RTL read BIST_RESULT 0x00010000 for each of
+six bridges). The check takes a third stage beside each macro, and a run
+takes 10,244 cycles. VERSION reads 0x424D0101 and the identification
+register 0x2B3E1001.
+
+It is made as an ECO on the routed database of release 1.0. rtl/, tb/ and
+the 1.0 layout scripts are unchanged. The change is the patch
+eco/bist_backgrounds.patch, which make applies to a copy under
+build/bmr_eco1/src/, and the copy is synthesized with 1.0's settings.
+scripts/eco_diff.py finds the changed logic by simulating both netlists, and
+flow/eco.tcl traces the changed pins in the 1.0 database, removes the cells
+that served only them, places the new cells in the free sites of the old
+logic beside the macros' read registers, stitches the new flops into the
+nearest chains, routes the changed nets with every other net held, and
+repairs. signoff/bmr_eco1.toml signs the result against the same locked
+limits, with a frozen table against the 1.0 database and goals on its
+figures (runs/e0_trials.rst, runs/e1_eco.rst).
+
+The ECO flow of commit e1a4393 built release 1.1 (run e1), and its full
+sign-off, run f7, ended `SIGNOFF OPEN bmr_eco1 (not signed off): 29
+passed; open: mutants`, the same single open item, on the same fault, as run
+f6 of release 1.0. It is not signed off. `make signoff` from a clean
+checkout has not yet been run for release 1.1, and the release has no tag.
+
+| Target | Limit | Release 1.1 | Source |
+|---|---|---|---|
+| Setup, every mode, slow corner with OCV | 0 ns at 6.25 ns | +0.030 ns (func and bist) | sign-off, run f7 |
+| Hold, every mode, all corners | 0 ns | +0.085 ns | sign-off, run f7 |
+| Pair interval and latency | 912 and 1,194 cycles | 632 and 981 cycles | bench, run f7 |
+| Static IR drop | 1.6% | 0.672% (VDD), 0.628% (VSS) | sign-off, run f7 |
+| IR drop at 1.25 times full load | 2% | 0.841% (VDD) | IR map of run f7, run o4 |
+| Full-load power | | 64.6 mW at the typical corner | sign-off, run f7 |
+| Gated flops | 90% | 98.43% (8,592 of 8,729) | gating check, run o4 |
+| Coverage, lines and branches | 90% | lines 100%, branches 99.2% | sign-off, run f7 |
+| Mutants | 85% of 30 | 25 of 30 (a miss, pending with 'tool:') | sign-off, run f7 |
+| DRC, LVS, routing, antennas | clean | 590 rules 0, LVS 11 of 11, 0 router violations | sign-off, run f7 |
+| BIST, bridges, stuck bits, IDCODE on the final netlist | pass | pass, IDCODE 0x2B3E1001 | own checks, run o4 |
+| Final netlist against the patched RTL | equal | not decided in the budget (pending); the sign-off's equiv passed | run o4, f7 |
+
+The hand-off views of release 1.1, with Liberty views of mode shift, were
+written and read in run h2 (runs/f7_signoff.rst), and doc/integration.rst
+gives what changed for the integrator.
+
+Open for release 1.1, besides those of 1.0: the own equivalence check of the
+final netlist with the patched RTL did not decide within its hour (pending
+row `eco_equivalence`), and `make signoff` from a clean checkout, the tag
+and a release run are still to be done.
+
+| ECO figure | Goal | Run e1 |
+|---|---|---|
+| cells added | at most 1,790 | 1,765 |
+| cells removed | at most 627 | 627 |
+| cells resized | | 0 |
+| cells moved | 0 | 0 |
+| nets rerouted | at most 4,380 | 4,210 |
+| ports, pins, pin order, outline | unchanged | unchanged |
+
+To build either release: `make final` and `make handoff` build release 1.0
+as before, and `make eco-final` and `make eco-handoff` build release 1.1 on
+top of it; `make signoff` builds both and signs both.
+
 ## Using the repository
 
 The project needs the machine's `signoff` command (the sign-off), the
@@ -153,17 +224,29 @@ that stands in for the sign-off's set-aside of mutant 22, the scan shift, the BI
 run and the IDCODE read on the final netlist, clock skew and insertion
 delay, utilization, the idle and half-load power ratios, the supply taps,
 and slack after placement and routing that signoff/pending does not list.
+For release 1.1 it checks that the patch applies, runs the sign-off's lock,
+design, bench, coverage and mutant checks on the patched copy after those of
+1.0, builds the ECO's layout, and runs the sign-off's placement, macro,
+grid, routing, antenna and frozen checks on it.
 
 The checks run side by side (make -j 8) and took 24 minutes (1,445 s)
 in CI trial c2, from a fresh clone of commit 6e1bfb7 with an empty HOME,
-on this 15-core machine with one single-threaded job beside it. The mutant
+on this 15-core machine with one single-threaded job beside it. With the
+checks of release 1.1 they took 40 minutes (2,422 s) in CI trial c4, from a
+fresh clone of commit e1a4393 with an empty HOME, beside the full sign-off
+f7 and the own checks of run o4; it rebuilt both layouts with the same final
+DEF checksums (c1d82825f3a4 for 1.0, 228008f3640c for the ECO) and caught 25
+of 30 mutants in each copy, under the pending rows. This is over the aim of
+30 minutes. The mutant
 check runs beside the layout flow alone and the other checks start after
 it, because its analysis of mutant 22 is cut off on a loaded machine (it
 caught 26 of 30 in c2).
 
 `make signoff` rebuilds every stage, writes and reads the hand-off views,
 draws the pictures, runs the own checks and the full sign-off, and draws
-the IR map. From a clean checkout it took 79 minutes in run f6, 42 of them
+the IR map, first for release 1.0 and then for the ECO of release 1.1
+(`make eco-final`, `eco-handoff`, `eco-pictures`, `eco-own-checks`, the
+sign-off of signoff/bmr_eco1.toml and `eco-ir-map`). From a clean checkout it took 79 minutes in run f6, 42 of them
 in the sign-off.
 
 `make handoff` writes the views for chip integration into build/handoff/:
@@ -195,6 +278,7 @@ same THREADS.
 | flow/ | floorplan, macro, pin, grid, scan, clock, routing, picture and hand-off scripts |
 | tools/ | synthesis script, tool commands, tool versions |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits, open items |
+| eco/ | the patch of release 1.1 and the design description of its copy |
+| signoff/ | sign-off configurations of both releases, locked limits, open items |
 | doc/ | specification, interface, microarchitecture, review |
 | runs/ | run table, run records, pictures, recorded sign-off figures |
