@@ -98,7 +98,7 @@ Own checks (run o4)
        ``eco_equivalence``); the sign-off's equiv check of the same
        netlist against the patched copy's netlist passed in f7
    * - idle and half-load power ratios
-     - not finished when this record was written, so not recorded here
+     - idle 6.1 % (4.01 of 65.29 mW), half load 51.7 % (33.73 of 65.29 mW), at most 15 % and 60 %
 
 On the 1.0 RTL the bridge run failed for every one of its six bridges with
 BIST_RESULT 0x00010000, for example

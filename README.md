@@ -173,6 +173,7 @@ checkout has not yet been run for release 1.1, and the release has no tag.
 | Static IR drop | 1.6% | 0.672% (VDD), 0.628% (VSS) | sign-off, run f7 |
 | IR drop at 1.25 times full load | 2% | 0.841% (VDD) | IR map of run f7, run o4 |
 | Full-load power | | 64.6 mW at the typical corner | sign-off, run f7 |
+| Idle and half-load power | under 15% and 60% of full load | 6.1% and 51.7% (4.01 and 33.73 of 65.29 mW) | power check, run o4 |
 | Gated flops | 90% | 98.43% (8,592 of 8,729) | gating check, run o4 |
 | Coverage, lines and branches | 90% | lines 100%, branches 99.2% | sign-off, run f7 |
 | Mutants | 85% of 30 | 25 of 30 (a miss, pending with 'tool:') | sign-off, run f7 |
