@@ -70,3 +70,6 @@ eco_step = $(call layout_in,$(1),vars) >/dev/null && { set -a; . $(1)/objects/ih
 # the same check in work folder $(1) against RTL files $(2), for netlist $(3)
 # with the synthesis hints in $(4)
 equivalence_in = EQCHECK_WORK=$(1) RTL_FILES="$(2)" $(call equivalence,$(3),$(4))
+
+# netlist $(3) against netlist $(2), register by register, in work folder $(1)
+netlist_equivalence_in = EQCHECK_WORK=$(1) EQCHECK_THREADS=$(THREADS) tools/eqcheck_netlists.sh $(2) $(3)
