@@ -126,8 +126,23 @@ eco-fault-checks: $(ECO)/final.v $(ECO_SOURCE)/patched
 		done; \
 	done
 
-# the final netlist against the patched RTL, with scan held off
-eco-equivalence: $(ECO)/final.v $(ECO)/synth.v
+# The final netlist against the patched RTL, in two proofs that chain: the
+# patched copy's synthesized netlist against its RTL, with the synthesis
+# hints, and the final netlist against that netlist, register by register,
+# with scan held off. The direct proof of the final netlist against the RTL
+# is kept as eco-equivalence-direct: the ECO keeps 1.0's clock gates and
+# logic, which the copy's hints do not describe, and it ended undecided
+# after its hour in run o4.
+.PHONY: eco-synth-equivalence eco-netlist-equivalence eco-equivalence-direct
+eco-equivalence: eco-synth-equivalence eco-netlist-equivalence
+
+eco-synth-equivalence: $(ECO)/synth.v
+	$(call equivalence_in,$(ECO)/equivalence_synth,$(ECO_RTL_FILES),$(ECO)/synth.v,$(ECO)/hints)
+
+eco-netlist-equivalence: $(ECO)/final.v $(ECO)/synth.v
+	$(call netlist_equivalence_in,$(ECO)/equivalence_netlist,$(ECO)/synth.v,$(ECO)/final.v)
+
+eco-equivalence-direct: $(ECO)/final.v $(ECO)/synth.v
 	$(call equivalence_in,$(ECO)/equivalence,$(ECO_RTL_FILES),$(ECO)/final.v,$(ECO)/hints)
 
 eco-gating-check: $(ECO)/final.v $(ECO)/synth.v
