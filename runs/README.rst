@@ -312,6 +312,18 @@ global route after placement. Area is placed standard cells, macros apart.
      - 0 (sign-off, f7)
      - 1.797
      - f7_signoff.rst
+   * - o5
+     - release 1.1 patch at 5851abb
+     - equivalence of the final netlist of e1 with the patched RTL in two
+       chained proofs (synthesized netlist against RTL, final against
+       synthesized netlist); both equal in 74 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - o5_equivalence.rst
 
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the
