@@ -324,6 +324,29 @@ global route after placement. Area is placed standard cells, macros apart.
      -
      -
      - o5_equivalence.rst
+   * - f8
+     - release 1.0 and the 1.1 patch at 5851abb
+     - make signoff of both releases from a clean checkout, 147 minutes;
+       1.0 SIGNOFF PASS (mutants 26 of 30), 1.1 SIGNOFF OPEN (mutants 25
+       of 30); both layouts rebuilt byte for byte
+     - +0.237 (1.0), +0.030 (1.1) (sign-off)
+     - 0
+     - +0.097 (1.0), +0.085 (1.1) (sign-off)
+     -
+     - 0 (sign-off, f8)
+     - 1.782, 1.797
+     - f8_signoff.rst
+   * - v2
+     - release 1.1 patch at 5851abb
+     - signoff run --release of bmr_eco1 on the files of f8; mutants 25 of
+       30 (FAIL), stopped after that check
+     -
+     -
+     -
+     -
+     -
+     -
+     - f8_signoff.rst
 
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the
@@ -333,7 +356,9 @@ Pictures of run r7: layout.png and layout_small.png (the routed block),
 congestion.png (a global route of its tree's database, which r7 shares
 with r6, by OpenROAD with the flow's layer settings) and ir_map.png (static drop at 1.25 times full load,
 from the IR check of run f5, record w1). Run f6 rebuilt the layout from a
-clean checkout and drew the same pictures and IR map, byte for byte.
+clean checkout and drew the same pictures and IR map, byte for byte, and
+so did run f8, with the ECO picture eco_changes.png. ir_map_eco1.png is the
+IR map of release 1.1 at 1.25 times full load from run f8.
 signoff.csv holds the figures of runs f3, f4 and f5, which were equal,
 written by ``signoff run --record``; runs f6 and v1 found every figure
 equal to it (their record check, 26 of 26).

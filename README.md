@@ -10,8 +10,10 @@ clocked at 160 MHz at the slow corner (1.08 V, 125 C), on an L-shaped outline
 around the FFT engine.
 
 Release 1.1 adds a checkerboard pass to the memory BIST as an ECO on the
-routed database of release 1.0 (section Release 1.1); it is not yet
-signed off.
+routed database of release 1.0 (section Release 1.1). `make signoff` from a
+clean checkout built and judged both releases (run f8): release 1.0 ended in
+`SIGNOFF PASS`, and release 1.1 in `SIGNOFF OPEN` on its mutant row alone,
+so release 1.1 is not signed off.
 
 ![routed block](runs/layout_small.png)
 
@@ -30,8 +32,8 @@ lost reset of the histogram role register `u_phase_hist.target`) is of the
 kind that the check sets aside, and its analysis proves that case in 10.8
 to 12.4 s of CPU, but the check stops it at 15 s, and patience does not
 raise that limit. Whether it ends in time varies from run to run: 26 of 30
-in runs m3 and v1 and CI trial c2, 25 in runs f5 and f6, CI trial c1 and
-trial m4, on an idle machine in f6 and v1. signoff/pending keeps the row
+in runs m3, v1 and f8 and CI trial c2, 25 in runs f5 and f6, CI trial c1
+and trial m4, on an idle machine in f6, v1 and f8. signoff/pending keeps the row
 with a reason that starts with 'tool:', so a later run of the same files
 can end open again. The six other survivors were run again with waveforms
 over all twelve bench runs, and none of them changes a port of the block
@@ -84,7 +86,9 @@ its commit.
 
 ## Release 1.0
 
-Release 1.0 is commit 7694e5b (tag v1.0 in this repository). It was built
+Release 1.0 is commit 7694e5b. A tag v1.0 was made in the working checkout
+of that day; checkouts of later sessions are laid anew from main without
+tags, so the commit names the release. It was built
 and judged on 2026-12-23 with the sign-off's version 1.6d
 (runs/v1_release.rst):
 
@@ -162,33 +166,62 @@ figures (runs/e0_trials.rst, runs/e1_eco.rst).
 The ECO flow of commit e1a4393 built release 1.1 (run e1), and its full
 sign-off, run f7, ended `SIGNOFF OPEN bmr_eco1 (not signed off): 29
 passed; open: mutants`, the same single open item, on the same fault, as run
-f6 of release 1.0. It is not signed off. `make signoff` from a clean
-checkout has not yet been run for release 1.1, and the release has no tag.
+f6 of release 1.0.
+
+Release 1.1 is commit 5851abb, with the records that followed it
+(runs/f8_signoff.rst). Run f8 is `make signoff` from a fresh clone of
+5851abb with no build folder, THREADS 4, 147 minutes, exit 0, with the
+sign-off's version 1.6d. It rebuilt layout e1 byte for byte on top of the
+rebuilt 1.0 layout (final DEF c1d82825f3a4 for 1.0, as in f6), wrote and
+read both hand-offs, and every own check of both releases passed. Its
+sign-offs ended:
+
+- release 1.0: `SIGNOFF PASS bmr: 29 passed; not applicable: lock, frozen,
+  rebuilt, levels, faults`, with 26 of 30 mutants caught (mutant 22 set
+  aside in time), every figure equal to the recorded ones;
+- release 1.1: `SIGNOFF OPEN bmr_eco1 (not signed off): 29 passed; open:
+  mutants; not applicable: lock, rebuilt, levels, faults`, with 25 of 30
+  mutants caught under the row bmr_eco1:mutants, every other figure equal
+  to the ones that f7 recorded.
+
+The clone has no locked limits beside it, so its lock check had nothing to
+compare; `signoff lock` in the working checkout ended `LOCK PASS`. A
+release run, `signoff run signoff/bmr_eco1.toml --release` on the files of
+f8 (run v2), was stopped after its mutant check failed with the same 25 of
+30, since a release run allows nothing open. On the patched copy the
+set-aside analysis of mutant 22 has not ended within the fixed limit in any
+of its runs (trial e0m, runs f7, f8 and v2); on the 1.0 RTL it did in runs
+m3, v1 and f8. Release 1.1 is therefore not signed off. It has no tag, for
+the reason given under Release 1.0.
 
 | Target | Limit | Release 1.1 | Source |
 |---|---|---|---|
-| Setup, every mode, slow corner with OCV | 0 ns at 6.25 ns | +0.030 ns (func and bist) | sign-off, run f7 |
-| Hold, every mode, all corners | 0 ns | +0.085 ns | sign-off, run f7 |
-| Pair interval and latency | 912 and 1,194 cycles | 632 and 981 cycles | bench, run f7 |
-| Static IR drop | 1.6% | 0.672% (VDD), 0.628% (VSS) | sign-off, run f7 |
-| IR drop at 1.25 times full load | 2% | 0.841% (VDD) | IR map of run f7, run o4 |
-| Full-load power | | 64.6 mW at the typical corner | sign-off, run f7 |
-| Idle and half-load power | under 15% and 60% of full load | 6.1% and 51.7% (4.01 and 33.73 of 65.29 mW) | power check, run o4 |
-| Gated flops | 90% | 98.43% (8,592 of 8,729) | gating check, run o4 |
-| Coverage, lines and branches | 90% | lines 100%, branches 99.2% | sign-off, run f7 |
-| Mutants | 85% of 30 | 25 of 30 (a miss, pending with 'tool:') | sign-off, run f7 |
-| DRC, LVS, routing, antennas | clean | 590 rules 0, LVS 11 of 11, 0 router violations | sign-off, run f7 |
-| BIST, bridges, stuck bits, IDCODE on the final netlist | pass | pass, IDCODE 0x2B3E1001 | own checks, run o4 |
-| Final netlist against the patched RTL | equal | not decided in the budget (pending); the sign-off's equiv passed | run o4, f7 |
+| Setup, every mode, slow corner with OCV | 0 ns at 6.25 ns | +0.030 ns (func and bist) | sign-off, runs f7 and f8 |
+| Hold, every mode, all corners | 0 ns | +0.085 ns | sign-off, runs f7 and f8 |
+| Pair interval and latency | 912 and 1,194 cycles | 632 and 981 cycles | bench, runs f7 and f8 |
+| Static IR drop | 1.6% | 0.672% (VDD), 0.628% (VSS) | sign-off, runs f7 and f8 |
+| IR drop at 1.25 times full load | 2% | 0.841% (VDD), 0.785% (VSS) (runs/ir_map_eco1.png) | IR map of runs o4 and f8 |
+| Full-load power | | 64.6 mW at the typical corner | sign-off, runs f7 and f8 |
+| Idle and half-load power | under 15% and 60% of full load | 6.1% and 51.7% (4.01 and 33.73 of 65.29 mW) | power check, runs o4 and f8 |
+| Gated flops | 90% | 98.43% (8,592 of 8,729) | gating check, runs o4 and f8 |
+| Coverage, lines and branches | 90% | lines 100%, branches 99.2% | sign-off, runs f7 and f8 |
+| Mutants | 85% of 30 | 25 of 30 (a miss, pending with 'tool:') | sign-off, runs f7 and f8 |
+| DRC, LVS, routing, antennas | clean | 590 rules 0, LVS 11 of 11, 0 router violations | sign-off, runs f7 and f8 |
+| BIST, bridges, stuck bits, IDCODE on the final netlist | pass | pass, IDCODE 0x2B3E1001 | own checks, runs o4 and f8 |
+| Final netlist against the patched RTL | equal | equal, in two chained proofs (synthesized netlist against the RTL, final against synthesized, register by register); the direct proof undecided in its hour (pending) | runs o5 and f8; o4 |
 
 The hand-off views of release 1.1, with Liberty views of mode shift, were
-written and read in run h2 (runs/f7_signoff.rst), and doc/integration.rst
+written and read in run h2 (runs/f7_signoff.rst) and again in run f8, each
+corner's views in a session of its own, and doc/integration.rst
 gives what changed for the integrator.
 
-Open for release 1.1, besides those of 1.0: the own equivalence check of the
-final netlist with the patched RTL did not decide within its hour (pending
-row `eco_equivalence`), and `make signoff` from a clean checkout, the tag
-and a release run are still to be done.
+Open for release 1.1, besides those of 1.0:
+
+| Item | Figure | Runs |
+|---|---|---|
+| signoff/pending `bmr_eco1:mutants` ('tool:') | 25 of 30 (83.3%) where 26 are needed, in every run on the patched copy; mutant 22's set-aside analysis cut off by the fixed 15 s CPU limit | e0m, f7, f8, v2 |
+| signoff/pending `eco_equivalence` | the direct proof of the final netlist against the patched RTL with the copy's hints is undecided in its budget; the two chained proofs of `make eco-equivalence` stand in and pass | o4, o5, f8 |
+| Liberty views of mode shift | register-port inputs and resets about 1.9 to 2.05 ns optimistic at the slow corner, as in mode func | h2, f8 |
 
 | ECO figure | Goal | Run e1 |
 |---|---|---|
@@ -247,8 +280,9 @@ caught 26 of 30 in c2).
 draws the pictures, runs the own checks and the full sign-off, and draws
 the IR map, first for release 1.0 and then for the ECO of release 1.1
 (`make eco-final`, `eco-handoff`, `eco-pictures`, `eco-own-checks`, the
-sign-off of signoff/bmr_eco1.toml and `eco-ir-map`). From a clean checkout it took 79 minutes in run f6, 42 of them
-in the sign-off.
+sign-off of signoff/bmr_eco1.toml and `eco-ir-map`). From a clean checkout it took 79 minutes in run f6 (release 1.0
+alone, 42 of them in the sign-off), and 147 minutes for both releases in
+run f8 (35 minutes in the sign-off of 1.0 and 50 in that of 1.1).
 
 `make handoff` writes the views for chip integration into build/handoff/:
 the routed database and its DEF, the GDS, a LEF abstract whose
