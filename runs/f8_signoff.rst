@@ -130,3 +130,25 @@ other checks unfinished; it has no verdict line. The analysis of mutant 22
 (``spread22.log``) was cut off inside its proof at frame 25, 8.67 s into
 the proof, as in f8 (7.44 s). On the 1.0 RTL the same analysis ended in
 time in runs m3, v1 and f8.
+
+Trial m5: the analysis of mutant 22 on the patched copy, by hand
+----------------------------------------------------------------
+
+``signoff run signoff/bmr_eco1.toml --only mutants --out build/signoff/m5``
+on the files of f8, at 05:50 UTC beside the 8-thread equivalence job of
+this session, ended ``SIGNOFF PARTIAL`` with the mutant check open at 25 of
+30 again. Its model file of mutant 22 (``spread22.blif``) was copied while
+the check ran, and the analysis that the check logs in ``spread22.log.cmd``
+was run again by hand with the CPU limit raised from 15 to 300 s:
+
+.. code-block:: text
+
+   Invariant F[52] : 251 clauses with 0 flops (out of 998) (cex = 0, ave = 54.70)
+   Verification of invariant with 251 clauses was successful.  Time =     0.01 sec
+   Property proved.  Time =    19.95 sec
+   User time (seconds): 24.36
+
+The case is proved, but it needs about 24 s of CPU, against 10.8 to
+12.4 s on the 1.0 RTL (runs m3 and m4), so under the check's fixed limit
+of 15 s mutant 22 of the patched copy stays a survivor in every run. The
+figure was taken on a loaded machine and was not repeated on an idle one.

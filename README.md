@@ -190,8 +190,11 @@ release run, `signoff run signoff/bmr_eco1.toml --release` on the files of
 f8 (run v2), was stopped after its mutant check failed with the same 25 of
 30, since a release run allows nothing open. On the patched copy the
 set-aside analysis of mutant 22 has not ended within the fixed limit in any
-of its runs (trial e0m, runs f7, f8 and v2); on the 1.0 RTL it did in runs
-m3, v1 and f8. Release 1.1 is therefore not signed off. It has no tag, for
+of its runs (trial e0m, runs f7, f8 and v2, trial m5); on the 1.0 RTL it
+did in runs m3, v1 and f8. Run by hand on the model file that trial m5
+kept, with the limit raised, the same analysis proved the case after 24.4 s
+of CPU (10.8 to 12.4 s on the 1.0 RTL), so under the fixed limit of 15 s
+the patched copy's mutant 22 stays a survivor. Release 1.1 is therefore not signed off. It has no tag, for
 the reason given under Release 1.0.
 
 | Target | Limit | Release 1.1 | Source |
@@ -219,7 +222,7 @@ Open for release 1.1, besides those of 1.0:
 
 | Item | Figure | Runs |
 |---|---|---|
-| signoff/pending `bmr_eco1:mutants` ('tool:') | 25 of 30 (83.3%) where 26 are needed, in every run on the patched copy; mutant 22's set-aside analysis cut off by the fixed 15 s CPU limit | e0m, f7, f8, v2 |
+| signoff/pending `bmr_eco1:mutants` ('tool:') | 25 of 30 (83.3%) where 26 are needed, in every run on the patched copy; mutant 22's set-aside analysis needs 24.4 s of CPU by hand against the fixed limit of 15 s | e0m, f7, f8, v2, m5 |
 | signoff/pending `eco_equivalence` | the direct proof of the final netlist against the patched RTL with the copy's hints is undecided in its budget; the two chained proofs of `make eco-equivalence` stand in and pass | o4, o5, f8 |
 | Liberty views of mode shift | register-port inputs and resets about 1.9 to 2.05 ns optimistic at the slow corner, as in mode func | h2, f8 |
 
