@@ -134,7 +134,7 @@ ci:
 
 CI_LATER := layout-signoff reset-hold-check early floorplan-check equivalence slack-check gating-check x-check scan-check \
 	route-check power-check clock-check final-equivalence final-checks utilization-check power-taps-check \
-	eco-final eco-layout-check
+	eco-final eco-layout-check eco-equivalence
 ci-checks: bench-check eco-bench-check final model-check place $(CI_LATER)
 
 # The mutant check's analysis of a survivor stops at a fixed limit of CPU

@@ -263,8 +263,11 @@ delay, utilization, the idle and half-load power ratios, the supply taps,
 and slack after placement and routing that signoff/pending does not list.
 For release 1.1 it checks that the patch applies, runs the sign-off's lock,
 design, bench, coverage and mutant checks on the patched copy after those of
-1.0, builds the ECO's layout, and runs the sign-off's placement, macro,
-grid, routing, antenna and frozen checks on it.
+1.0, builds the ECO's layout, runs the sign-off's placement, macro,
+grid, routing, antenna and frozen checks on it, and proves its final
+netlist equal to the patched RTL in the two chained proofs of
+`make eco-equivalence` (added after CI trial c4, so its time is not in the
+figures below).
 
 The checks run side by side (make -j 8) and took 24 minutes (1,445 s)
 in CI trial c2, from a fresh clone of commit 6e1bfb7 with an empty HOME,
