@@ -225,7 +225,8 @@ intended. Each finding below was accepted and the plan changed.
      - Goals set before the recorded run from the ECO as designed, counted
        in a kept trial (e0h), and removed cells found by tracing the
        changed pins in the 1.0 database.
-     - goals on the frozen check's figures in the ECO's sign-off, run f7
+     - goals on the frozen check's figures in the ECO's sign-off, runs f7
+       and f8
    * - E3
      - The routed 1.0 database has a filler in every empty site, so the
        new cells have no free site, and removing fillers breaks the frozen
@@ -235,7 +236,7 @@ intended. Each finding below was accepted and the plan changed.
        afterwards. The frozen check leaves fillers out (627 changes in the
        trials, every one a removed cell of the changed logic), so only the
        removed cells are listed under its except.
-     - frozen check, DRC and LVS of the ECO's GDS, run f7
+     - frozen check, DRC and LVS of the ECO's GDS, runs f7 and f8
    * - E4
      - The rule (invert every odd bit) and the quoted values disagreed, so
        an RTL author and a bench author would disagree on every word of the
@@ -244,11 +245,12 @@ intended. Each finding below was accepted and the plan changed.
      - Values corrected: 0xAAAAAAAA where 1.0 writes zeros, 0x55555555
        where it writes ones.
      - bench runs bist, bist_bridge and bist_faults on the patched RTL and
-       on the ECO's final netlist, run o4
+       on the ECO's final netlist, runs o4 and f8
    * - E5
      - With a third check stage and the 1.0 end of a run, the last read's
        check never reaches the fail flop.
      - low
      - The engine settles one more cycle at the end of a run.
      - bench run bist_faults, whose only faulty word is the last one read;
-       seen to fail on a copy without the extra cycle, passed in run o4
+       seen to fail on a copy without the extra cycle, passed in runs o4
+       and f8
