@@ -347,6 +347,17 @@ global route after placement. Area is placed standard cells, macros apart.
      -
      -
      - f8_signoff.rst
+   * - c5
+     - release 1.0 and the 1.1 patch at 8e3e4eb
+     - CI trial in a clean clone with an empty HOME, ECO equivalence
+       included; rc 0 in 2,351 s, mutants 25 of 30 in each copy (pending)
+     -
+     -
+     -
+     -
+     -
+     -
+     - f8_signoff.rst
 
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the

@@ -152,3 +152,13 @@ The case is proved, but it needs about 24 s of CPU, against 10.8 to
 12.4 s on the 1.0 RTL (runs m3 and m4), so under the check's fixed limit
 of 15 s mutant 22 of the patched copy stays a survivor in every run. The
 figure was taken on a loaded machine and was not repeated on an idle one.
+
+CI trial c5
+-----------
+
+``.ci/run`` in a fresh clone of commit 8e3e4eb with an empty HOME, from
+05:57:03 to 06:36:14 UTC (2,351 s), exit 0, beside the 8-thread direct
+equivalence job of this session. It rebuilt both layouts, ran every CI
+check of both releases, the ECO's two equivalence proofs among them (both
+passed), and left both mutant checks open at 25 of 30 under their pending
+rows.

@@ -266,8 +266,7 @@ design, bench, coverage and mutant checks on the patched copy after those of
 1.0, builds the ECO's layout, runs the sign-off's placement, macro,
 grid, routing, antenna and frozen checks on it, and proves its final
 netlist equal to the patched RTL in the two chained proofs of
-`make eco-equivalence` (added after CI trial c4, so its time is not in the
-figures below).
+`make eco-equivalence` (added after CI trial c4).
 
 The checks run side by side (make -j 8) and took 24 minutes (1,445 s)
 in CI trial c2, from a fresh clone of commit 6e1bfb7 with an empty HOME,
@@ -276,8 +275,11 @@ checks of release 1.1 they took 40 minutes (2,422 s) in CI trial c4, from a
 fresh clone of commit e1a4393 with an empty HOME, beside the full sign-off
 f7 and the own checks of run o4; it rebuilt both layouts with the same final
 DEF checksums (c1d82825f3a4 for 1.0, 228008f3640c for the ECO) and caught 25
-of 30 mutants in each copy, under the pending rows. This is over the aim of
-30 minutes. The mutant
+of 30 mutants in each copy, under the pending rows. CI trial c5, from a
+fresh clone of commit 8e3e4eb with an empty HOME and the ECO's equivalence
+proofs added, passed in 39 minutes (2,351 s) beside an 8-thread
+equivalence job, with 25 of 30 mutants in each copy under the pending
+rows. Both are over the aim of 30 minutes. The mutant
 check runs beside the layout flow alone and the other checks start after
 it, because its analysis of mutant 22 is cut off on a loaded machine (it
 caught 26 of 30 in c2).
