@@ -324,6 +324,17 @@ global route after placement. Area is placed standard cells, macros apart.
      -
      -
      - o5_equivalence.rst
+   * - o6
+     - release 1.1 patch at 5851abb
+     - the direct proof of the final netlist of e1 against the patched RTL,
+       8 threads, 4,800 s: undecided (1,183 points open), a miss
+     -
+     -
+     -
+     -
+     -
+     -
+     - o5_equivalence.rst
    * - f8
      - release 1.0 and the 1.1 patch at 5851abb
      - make signoff of both releases from a clean checkout, 147 minutes;

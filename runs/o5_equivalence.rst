@@ -40,3 +40,16 @@ the hinted part of its search had one compare point open, bit 0 of the TAP
 data register (``u_tap.dr``), whose logic in the final netlist is 1.0's. It
 stays in signoff/pending as ``eco_equivalence``, a miss, with the two
 proofs above standing in.
+
+Run o6: the direct proof again, with more threads and budget
+------------------------------------------------------------
+
+The direct proof (the job of ``make eco-equivalence-direct``, run through
+the same tool script with 8 threads and a budget of 4,800 s, in its own
+work folder) on the same final netlist, from 05:48 to 07:09 UTC on
+2026-12-24, beside trial m5 and CI trial c5. It ended ``FAIL equivalence:
+no answer within the budget of 4800 s (exit 2)`` after 4,795 s of wall
+time and 21,356 s of CPU, with 1,183 compare points open (1,217 in o4), and
+the hinted part of its search again had one point open, bit 0 of
+``u_tap.dr``. More threads and budget did not decide it; the row
+eco_equivalence stays.

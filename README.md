@@ -211,7 +211,7 @@ the reason given under Release 1.0.
 | Mutants | 85% of 30 | 25 of 30 (a miss, pending with 'tool:') | sign-off, runs f7 and f8 |
 | DRC, LVS, routing, antennas | clean | 590 rules 0, LVS 11 of 11, 0 router violations | sign-off, runs f7 and f8 |
 | BIST, bridges, stuck bits, IDCODE on the final netlist | pass | pass, IDCODE 0x2B3E1001 | own checks, runs o4 and f8 |
-| Final netlist against the patched RTL | equal | equal, in two chained proofs (synthesized netlist against the RTL, final against synthesized, register by register); the direct proof undecided in its hour (pending) | runs o5 and f8; o4 |
+| Final netlist against the patched RTL | equal | equal, in two chained proofs (synthesized netlist against the RTL, final against synthesized, register by register); the direct proof undecided in 3,600 s and in 4,800 s with 8 threads (pending) | runs o5 and f8; o4 and o6 |
 
 The hand-off views of release 1.1, with Liberty views of mode shift, were
 written and read in run h2 (runs/f7_signoff.rst) and again in run f8, each
@@ -223,7 +223,7 @@ Open for release 1.1, besides those of 1.0:
 | Item | Figure | Runs |
 |---|---|---|
 | signoff/pending `bmr_eco1:mutants` ('tool:') | 25 of 30 (83.3%) where 26 are needed, in every run on the patched copy; mutant 22's set-aside analysis needs 24.4 s of CPU by hand against the fixed limit of 15 s | e0m, f7, f8, v2, m5 |
-| signoff/pending `eco_equivalence` | the direct proof of the final netlist against the patched RTL with the copy's hints is undecided in its budget; the two chained proofs of `make eco-equivalence` stand in and pass | o4, o5, f8 |
+| signoff/pending `eco_equivalence` | the direct proof of the final netlist against the patched RTL with the copy's hints is undecided in its budget; the two chained proofs of `make eco-equivalence` stand in and pass | o4, o5, o6, f8 |
 | Liberty views of mode shift | register-port inputs and resets about 1.9 to 2.05 ns optimistic at the slow corner, as in mode func | h2, f8 |
 
 | ECO figure | Goal | Run e1 |
