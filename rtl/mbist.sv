@@ -38,10 +38,12 @@ module mbist (
     ENTER,
     MARCH,
     DRAIN,
+    SETTLE,
     EXIT
   } bist_state_t;
 
-  // march elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
+  // march elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0,
+  // run on solid words, then on the checkerboard background
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   logic        request_sync;
@@ -54,6 +56,8 @@ module mbist (
   bist_state_t state_next;
   logic        port_b;
   logic        port_b_next;
+  logic        background;
+  logic        background_next;
   logic [2:0]  element;
   logic [2:0]  element_next;
   logic        second_op;
@@ -73,11 +77,15 @@ module mbist (
   logic        wen;
   logic        ren;
   logic        din;
+  logic        din_odd;
 
   logic [1:0]  check_a;
   logic [1:0]  check_b;
   logic [1:0]  expect_one;
+  logic [1:0]  expect_odd;
+  logic [31:0] expect_word;
   logic [15:0] mismatch;
+  logic [15:0] mismatch_held;
 
   // request synchronizer and pending, always clocked
   sync2 u_request_sync (
@@ -116,6 +124,7 @@ module mbist (
   always_comb begin
     state_next = state;
     port_b_next = port_b;
+    background_next = background;
     element_next = element;
     second_op_next = 1'b0;
     addr_next = addr;
@@ -128,6 +137,7 @@ module mbist (
       ENTER: begin
         state_next = MARCH;
         port_b_next = 1'b0;
+        background_next = 1'b0;
         element_next = 3'd0;
         addr_next = 8'd0;
       end
@@ -143,11 +153,19 @@ module mbist (
           port_b_next = 1'b1;
           element_next = 3'd0;
           addr_next = 8'h00;
+        end else if (!background) begin
+          background_next = 1'b1;
+          port_b_next = 1'b0;
+          element_next = 3'd0;
+          addr_next = 8'h00;
         end else begin
           state_next = DRAIN;
         end
       end
       DRAIN: begin
+        state_next = SETTLE;
+      end
+      SETTLE: begin
         state_next = EXIT;
       end
       default: begin
@@ -164,6 +182,7 @@ module mbist (
       state <= IDLE;
       running <= 1'b0;
       port_b <= 1'b0;
+      background <= 1'b0;
       element <= 3'd0;
       second_op <= 1'b0;
       addr <= 8'd0;
@@ -176,6 +195,7 @@ module mbist (
       state <= state_next;
       running <= (state_next != IDLE);
       port_b <= port_b_next;
+      background <= background_next;
       element <= element_next;
       second_op <= second_op_next;
       addr <= addr_next;
@@ -188,9 +208,10 @@ module mbist (
     end
   end
 
-  // write data, qualified by wen
+  // write data, qualified by wen, with odd bits inverted in the checkerboard pass
   always_ff @(posedge engine_clk) begin
     din <= element_next[0];
+    din_odd <= element_next[0] ^ background_next;
   end
 
   // read check, aligned with the read registers two cycles on
@@ -206,15 +227,29 @@ module mbist (
 
   always_ff @(posedge engine_clk) begin
     expect_one <= {expect_one[0], !element[0]};
+    expect_odd <= {expect_odd[0], !element[0] ^ background};
   end
+
+  assign expect_word = {16{expect_odd[1], expect_one[1]}};
 
   always_comb begin
     for (int i = 0; i < 12; i++) begin
-      mismatch[i] = check_a[1] && (expect_one[1] ? !(&sp_dout[32*i +: 32]) : |sp_dout[32*i +: 32]);
+      mismatch[i] = check_a[1] && |(sp_dout[32*i +: 32] ^ expect_word);
     end
     for (int i = 0; i < 4; i++) begin
-      mismatch[12+i] = (check_a[1] && (expect_one[1] ? !(&tpa_dout[32*i +: 32]) : |tpa_dout[32*i +: 32]))
-                    || (check_b[1] && (expect_one[1] ? !(&tpb_dout[32*i +: 32]) : |tpb_dout[32*i +: 32]));
+      mismatch[12+i] = (check_a[1] && |(tpa_dout[32*i +: 32] ^ expect_word))
+                    || (check_b[1] && |(tpb_dout[32*i +: 32] ^ expect_word));
+    end
+  end
+
+  // Third check stage, placed beside each macro so that one bit of each
+  // crosses the die. The engine settles one cycle longer at the end of a run
+  // so that the last read still reaches the result.
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch_held <= 16'h0000;
+    end else begin
+      mismatch_held <= mismatch;
     end
   end
 
@@ -232,8 +267,8 @@ module mbist (
       failed <= 1'b0;
     end else begin
       done <= done || (state == EXIT);
-      fail <= fail | mismatch;
-      failed <= failed || (|mismatch);
+      fail <= fail | mismatch_held;
+      failed <= failed || (|mismatch_held);
     end
   end
 
@@ -242,20 +277,20 @@ module mbist (
   assign sp_bist_wen = wen;
   assign sp_bist_ren = ren;
   assign sp_bist_addr = addr;
-  assign sp_bist_din = {32{din}};
+  assign sp_bist_din = {16{din_odd, din}};
 
   assign tpa_bist_en = bist_en;
   assign tpa_bist_men = men_a;
   assign tpa_bist_wen = wen;
   assign tpa_bist_ren = ren;
   assign tpa_bist_addr = addr;
-  assign tpa_bist_din = {32{din}};
+  assign tpa_bist_din = {16{din_odd, din}};
 
   assign tpb_bist_en = bist_en;
   assign tpb_bist_men = men_b;
   assign tpb_bist_wen = wen;
   assign tpb_bist_ren = ren;
   assign tpb_bist_addr = addr;
-  assign tpb_bist_din = {32{din}};
+  assign tpb_bist_din = {16{din_odd, din}};
 
 endmodule

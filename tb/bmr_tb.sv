@@ -15,7 +15,9 @@ module bmr_tb;
   localparam int MAX_CASES = 96;
   localparam int MAX_WORDS = 1 + MAX_CASES * 1026;
   localparam bit [255:0] TLAST_GOOD = {1'b1, 255'd0};
-  localparam bit [31:0] IDCODE_VALUE = 32'h1B3E_1001;
+  localparam bit [31:0] IDCODE_VALUE = 32'h3B3E_1001;
+  localparam bit [31:0] VERSION_VALUE = 32'h424D_0200;
+  localparam int BIST_CYCLES = 10244;
   localparam realtime NEVER = 1.0e18;
 
   localparam realtime CORE_RESET_NS = 200.0;
@@ -1038,12 +1040,13 @@ module bmr_tb;
   // bist through the tap
   realtime bist_busy_until;
   bit bist_running_seen;
+  longint bist_first_running, bist_done_at;
 
   task automatic bist_request();
     tap_instruction(IR_BIST_START);
   endtask
 
-  task automatic bist_wait(int limit_polls);
+  task automatic bist_wait(int limit_polls, bit [15:0] fails = 16'h0);
     bit [63:0] status;
     bit seen_busy = 0;
     int polls = 0;
@@ -1057,18 +1060,150 @@ module bmr_tb;
         bist_busy_until = $realtime;
       end
       if (status[17] === 1'b1) begin
+        if (!bist_running_seen) bist_first_running = cycle;
         bist_running_seen = 1;
         if (in_flight()) fail($sformatf("BIST running with pair %0d still in flight", out_next));
         if (tx_beat[0] != 0 || tx_beat[1] != 0) fail("BIST running with a pair partly filled");
       end
+      if (status[16] !== 1'b1 && status[15:0] !== 16'd0)
+        fail($sformatf("BIST_STATUS %h gives fail bits before done", status[17:0]));
       if (status[16] === 1'b1 && status[17] === 1'b0 && seen_busy) break;
       if (polls > limit_polls) begin
         fail($sformatf("BIST not done after %0d status reads (status %h)", polls, status[17:0]));
         finish_run();
       end
     end
-    if (status[15:0] !== 16'd0) fail($sformatf("BIST failed macros %h", status[15:0]));
+    bist_done_at = cycle;
+    if (status[15:0] !== fails) fail($sformatf("BIST failed macros %h, expected %h", status[15:0], fails));
     if (!bist_running_seen) fail("BIST never seen running");
+  endtask
+
+  // SRAM read faults
+  // The faults are forced into the kit's models by the second top bist_fault_probe, which reads the fault
+  // from these variables and sets fault_probe_present at time 0. Without it the fault runs fail.
+  bit fault_probe_present;
+  bit fault_enable;
+  int fault_port;
+  string fault_kind;
+  int fault_bit;
+  bit fault_value;
+  logic [31:0] fault_stored;
+  int fault_fired, fault_reads_after;
+
+  // ports 0 to 15 are port A of the macro of that BIST_RESULT bit, 16 to 19 port B of macros 12 to 15
+  function automatic int port_macro(int port);
+    return port < 16 ? port : port - 4;
+  endfunction
+
+  function automatic string port_name(int port);
+    string names[16] = '{"slot0_cur_even", "slot0_cur_odd", "slot0_ref_even", "slot0_ref_odd",
+                         "slot1_cur_even", "slot1_cur_odd", "slot1_ref_even", "slot1_ref_odd",
+                         "slot2_cur_even", "slot2_cur_odd", "slot2_ref_even", "slot2_ref_odd",
+                         "hist0_even", "hist0_odd", "hist1_even", "hist1_odd"};
+    return $sformatf("%s port %s", names[port_macro(port)], port < 16 ? "A" : "B");
+  endfunction
+
+  task automatic fault_probe_needed();
+    if (fault_probe_present) return;
+    fail($sformatf("test %s forces SRAM faults and needs the second top bist_fault_probe, which is absent", test));
+    finish_run();
+  endtask
+
+  function automatic void fault_off();
+    fault_enable = 0;
+    fault_port = -1;
+    fault_kind = "";
+    fault_bit = 0;
+    fault_value = 0;
+    fault_stored = 0;
+    fault_fired = 0;
+    fault_reads_after = 0;
+  endfunction
+
+  task automatic fault_on(int port, string kind, int index);
+    fault_port = port;
+    fault_kind = kind;
+    fault_bit = index;
+    fault_enable = 1;
+  endtask
+
+  task automatic stuck_bit(int port, int index, bit value);
+    fault_off();
+    fault_value = value;
+    fault_on(port, "stuck", index);
+  endtask
+
+  // bits low and low + 1 read as their AND, or their OR
+  task automatic bridge(int port, int low, bit wired_or);
+    fault_off();
+    fault_on(port, wired_or ? "or" : "and", low);
+  endtask
+
+  // one bit flipped on the read of 0xFF that follows a read of 0xFE while 0xFF holds stored
+  task automatic last_read_fault(int port, bit [31:0] stored, int index);
+    fault_off();
+    fault_stored = stored;
+    fault_on(port, "flip", index);
+  endtask
+
+  // bist runs with faults
+  task automatic tap_start();
+    tck_on = 1;
+    tap_sync();
+    tap_reset_by_tms();
+    tap_checks = 1;
+  endtask
+
+  task automatic bist_expect(string what, bit [15:0] fails);
+    bit [31:0] data;
+    $display("%s: %s, expect fail bits %h", test, what, fails);
+    bist_request();
+    bist_wait(400, fails);
+    reg_read_word(REG_BIST_RESULT, data);
+    if (data !== {15'd0, 1'b1, fails})
+      fail($sformatf("%s: BIST_RESULT %h, expected %h", what, data, {15'd0, 1'b1, fails}));
+    reg_read_word(REG_STATUS, data);
+    if (data[3:1] !== {fails != 0, 2'b10})
+      fail($sformatf("%s: STATUS %h, expected BIST done and %s", what, data, fails != 0 ? "failed" : "passed"));
+  endtask
+
+  // status reads come about 24 TCK cycles apart, which sets the tolerance
+  function automatic void check_bist_span(string what, int runs, longint from);
+    longint poll = longint'(24 * 50.0 / clk_period);
+    longint span = bist_done_at - from;
+    if (span < runs * BIST_CYCLES - 2 * poll || span > runs * BIST_CYCLES + 3 * poll)
+      fail($sformatf("%s: BIST seen running for %0d cycles, expected %0d x %0d", what, span, runs, BIST_CYCLES));
+  endfunction
+
+  task automatic bist_start_seen(output longint at);
+    bit [63:0] status;
+    int polls = 0;
+    bist_request();
+    tap_instruction(IR_BIST_STATUS);
+    do begin
+      tap_dr_scan(18, 0, status);
+      polls++;
+    end while (status[17] !== 1'b1 && polls < 100);
+    if (status[17] !== 1'b1) begin
+      fail($sformatf("BIST not running after %0d status reads (status %h)", polls, status[17:0]));
+      finish_run();
+    end
+    at = cycle;
+  endtask
+
+  task automatic until_cycle(longint target);
+    if (target > cycle) cycles(int'(target - cycle));
+  endtask
+
+  task automatic expect_running(string what);
+    bit [63:0] status;
+    bit [31:0] data;
+    tap_instruction(IR_BIST_STATUS);
+    tap_dr_scan(18, 0, status);
+    if (status[17:0] !== 18'h2_0000)
+      fail($sformatf("%s: BIST_STATUS %h, expected running alone (20000)", what, status[17:0]));
+    reg_read_word(REG_STATUS, data);
+    if (data[2:1] !== 2'b01) fail($sformatf("%s: STATUS %h, expected BIST running and not done", what, data));
   endtask
 
   // resets
@@ -1270,7 +1405,7 @@ module bmr_tb;
     longint period;
     bit [31:0] reset_value[8];
 
-    reset_value = '{32'h3, 32'h01FF_0000, 32'h10, 32'h0, 32'h0, 32'h0, 32'h0, 32'h424D_0100};
+    reset_value = '{32'h3, 32'h01FF_0000, 32'h10, 32'h0, 32'h0, 32'h0, 32'h0, VERSION_VALUE};
     for (int a = 0; a < 64; a++) reg_expect(6'(a), a < 8 ? reset_value[a] : 32'd0);
 
     // writable bits, and writes that must be ignored
@@ -1533,6 +1668,63 @@ module bmr_tb;
     check_counters("framing");
   endtask
 
+  // With faults, the solid pass has found a stuck bit before the core reset, a bridge on port B is found after
+  // trst_n, and a stuck bit is seen by the first of two runs alone.
+  task automatic bist_interrupts(bit faults);
+    longint start;
+    bit [63:0] status;
+    bit [15:0] found = faults ? 16'h4000 : 16'h0;
+
+    // core reset in the checkerboard pass
+    if (faults) stuck_bit(5, 9, 0);
+    bist_start_seen(start);
+    until_cycle(start + BIST_CYCLES * 5 / 8);
+    expect_running("checkerboard pass");
+    until_cycle(start + BIST_CYCLES * 3 / 4);
+    #3;
+    core_reset_assert();
+    #(CORE_RESET_NS);
+    rst_n = 1;
+    fault_off();
+    random_oct_pair(0);
+    expect_streams_open("core reset during the checkerboard pass");
+    reg_expect(REG_BIST_RESULT, 32'h0);
+    reg_expect(REG_STATUS, 32'h0, 32'hE);
+    repeat (2) tap_dr_scan(18, 0, status);
+    if (status[17:0] !== 18'd0) fail($sformatf("BIST_STATUS %h after the core reset", status[17:0]));
+    wait_idle(INTERVAL_LIMIT + 6000, "pair after the abandoned BIST");
+    bist_expect("full run after the abandoned one", 16'h0);
+
+    // trst_n in the checkerboard pass, before port B is reached
+    if (faults) bridge(18, 12, 0);
+    bist_start_seen(start);
+    until_cycle(start + BIST_CYCLES * 5 / 8);
+    tap_reset_and_idcode(TAP_RESET_NS);
+    expect_running("after trst_n in the checkerboard pass");
+    bist_wait(400, found);
+    fault_off();
+    tap_reset_and_idcode(TAP_RESET_NS);
+    tap_instruction(IR_BIST_STATUS);
+    tap_dr_scan(18, 0, status);
+    if (status[17:0] !== {2'b01, found})
+      fail($sformatf("BIST_STATUS %h after trst_n, expected %h", status[17:0], {2'b01, found}));
+    reg_expect(REG_BIST_RESULT, {15'd0, 1'b1, found});
+    reg_expect(REG_STATUS, {28'd0, found != 0, 3'b100}, 32'hE);
+
+    // a new start in the checkerboard pass
+    if (faults) stuck_bit(3, 20, 1);
+    bist_start_seen(start);
+    until_cycle(start + BIST_CYCLES * 5 / 8);
+    bist_request();
+    fault_off();
+    until_cycle(start + BIST_CYCLES + 800);
+    expect_running("run requested during a run");
+    bist_wait(400, 16'h0);
+    check_bist_span("start requested during a run", 2, start);
+    reg_expect(REG_BIST_RESULT, 32'h0001_0000);
+    reg_expect(REG_STATUS, 32'h4, 32'hE);
+  endtask
+
   task automatic test_bist();
     int id;
     bit [31:0] data;
@@ -1606,6 +1798,57 @@ module bmr_tb;
     for (int i = 0; i < 2; i++) random_oct_pair(0);
     wait_idle(2 * INTERVAL_LIMIT + 4000, "last pairs");
     check_counters("bist");
+
+    bist_interrupts(0);
+    check_counters("bist after the interrupted runs");
+  endtask
+
+  task automatic test_bist_bridge();
+    int ports[6] = '{7, 13, 18, 8, 15, 16};
+    int lows[6] = '{4, 17, 30, 0, 9, 22};
+    fault_probe_needed();
+    tap_start();
+    foreach (ports[i]) begin
+      bit wired_or = i >= 3;
+      string kind = "AND";
+      if (wired_or) kind = "OR";
+      bridge(ports[i], lows[i], wired_or);
+      bist_expect($sformatf("wired-%s of bits %0d and %0d on %s", kind, lows[i], lows[i] + 1, port_name(ports[i])),
+                  16'd1 << port_macro(ports[i]));
+      fault_off();
+    end
+    bist_expect("bridges released", 16'h0);
+  endtask
+
+  task automatic test_bist_faults();
+    fault_probe_needed();
+    tap_start();
+    bist_expect("good memory", 16'h0);
+    check_bist_span("good memory", 1, bist_first_running);
+
+    // one stuck bit in each macro, on port B for the odd histogram banks
+    for (int m = 0; m < 16; m++) begin
+      int port = m >= 12 && m % 2 == 1 ? m + 4 : m;
+      int index = (7 * m + 3) % 32;
+      stuck_bit(port, index, m[0]);
+      bist_expect($sformatf("bit %0d stuck at %0d on %s", index, m % 2, port_name(port)), 16'd1 << m);
+      fault_off();
+    end
+
+    // faults seen by one read alone, the last of the run and the last of the solid pass
+    last_read_fault(19, 32'hAAAA_AAAA, 13);
+    bist_expect("bit 13 flipped on the last read of the run (hist1_odd port B, 0xFF, checkerboard)", 16'h8000);
+    if (fault_fired != 1 || fault_reads_after != 0)
+      fail($sformatf("last read fault fired %0d times with %0d reads after it, expected once on the last read",
+                     fault_fired, fault_reads_after));
+    fault_off();
+    last_read_fault(16, 32'h0, 0);
+    bist_expect("bit 0 flipped on the last read of the solid pass (hist0_even port B, 0xFF)", 16'h1000);
+    if (fault_fired != 1) fail($sformatf("solid pass fault fired %0d times, expected once", fault_fired));
+    fault_off();
+    bist_expect("faults released", 16'h0);
+
+    bist_interrupts(1);
   endtask
 
   task automatic test_tap();
@@ -1937,6 +2180,34 @@ module bmr_tb;
     check_counters("vectors");
   endtask
 
+  // tests, one process each
+  // A task is inlined by Verilator into every process that calls it. Called from one process, all tests made
+  // one function whose compile took over four minutes.
+  bit tests_started, tests_ended;
+
+`define BENCH_TEST(name) \
+  initial begin \
+    wait (tests_started); \
+    if (test == `"name`") begin \
+      test_``name(); \
+      tests_ended = 1; \
+    end \
+  end
+  `BENCH_TEST(workload)
+  `BENCH_TEST(halfload)
+  `BENCH_TEST(idle)
+  `BENCH_TEST(stalls)
+  `BENCH_TEST(regs)
+  `BENCH_TEST(hist)
+  `BENCH_TEST(lags)
+  `BENCH_TEST(framing)
+  `BENCH_TEST(bist)
+  `BENCH_TEST(bist_bridge)
+  `BENCH_TEST(bist_faults)
+  `BENCH_TEST(tap)
+  `BENCH_TEST(resets)
+  `BENCH_TEST(vectors)
+
   // run
   initial begin : main
     int seed;
@@ -1976,6 +2247,7 @@ module bmr_tb;
     bist_request_time = 0;
     bist_busy_until = 0;
     bist_running_seen = 0;
+    fault_off();
 
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1992,6 +2264,8 @@ module bmr_tb;
       "lags": limit = 900e3;
       "framing": limit = 900e3;
       "bist": limit = 1500e3;
+      "bist_bridge": limit = 900e3;
+      "bist_faults": limit = 2500e3;
       "tap": limit = 200e3;
       "resets": limit = 1200e3;
       "vectors": limit = 1200e3;
@@ -2012,21 +2286,8 @@ module bmr_tb;
     join_none
 
     power_on_reset();
-    case (test)
-      "workload": test_workload();
-      "halfload": test_halfload();
-      "idle": test_idle();
-      "stalls": test_stalls();
-      "regs": test_regs();
-      "hist": test_hist();
-      "lags": test_lags();
-      "framing": test_framing();
-      "bist": test_bist();
-      "tap": test_tap();
-      "resets": test_resets();
-      "vectors": test_vectors();
-      default: ;
-    endcase
+    tests_started = 1;
+    wait (tests_ended);
     cycles(20);
     if (out_next != queued) fail($sformatf("%0d pairs sent, %0d output", queued, out_next));
     $display("test %s: %0d pairs in, %0d pairs checked since the last core reset", test, queued, pairs_sent);
