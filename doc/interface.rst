@@ -272,7 +272,7 @@ rise of reg_ack.
    * - 0x07
      - VERSION
      - read
-     - 0x424D0101
+     - 0x424D0200
      - fixed word that identifies the release (see Releases)
 
 Bits that a register does not list read 0 and ignore writes. Addresses 0x08
@@ -362,7 +362,7 @@ Other codes select the bypass register. The block has no board-level pins, so
 EXTEST and SAMPLE/PRELOAD select the bypass register and the chip's boundary
 register is left to the pad ring.
 
-The identification register reads 0x2B3E1001: version 0x2 in 31:28, part
+The identification register reads 0x3B3E1001: version 0x3 in 31:28, part
 number 0xB3E1 in 27:12, manufacturer field 0 in 11:1, and 1 in bit 0. The
 manufacturer field is set at chip integration through the ``IDCODE``
 parameter of ``bmr``.
@@ -370,15 +370,17 @@ parameter of ``bmr``.
 Releases
 --------
 
-Release 1.1 runs the memory BIST twice, first on solid words as release 1.0
-did and then on a checkerboard background, so a BIST run takes about twice as
-long. The March sequence and the run length are given in the Test section of
-the specification. The ports, their timing, the modes and clocks, the
-registers other than VERSION and the TAP instructions are those of release
-1.0, and so is every outcome in the table of concurrent requests. The scan
-chains contain 20 more flops, all in the BIST engine, and the integration
-description gives their lengths. Software can tell the releases apart
-by the VERSION register or the identification register.
+This description is of release 2.0. Release 1.1 has the same function and
+differs only in its identification values and scan chain lengths.
+Release 1.0 runs the memory BIST on solid words only, so a run takes 5,123
+clk cycles against 10,244 and misses a bridge between neighbouring bits of
+a word. The March sequence and the run lengths are given in the Test
+section of the specification. In every release the ports, their timing,
+the modes and clocks, the registers other than VERSION and the TAP
+instructions are the same, and so is every outcome in the table of
+concurrent requests. The integration description gives the chain lengths
+of each release. Software can tell the releases apart by the VERSION
+register or the identification register.
 
 .. list-table:: Release identification
    :header-rows: 1
@@ -392,5 +394,8 @@ by the VERSION register or the identification register.
    * - 1.1
      - 0x424D0101
      - 0x2B3E1001
+   * - 2.0
+     - 0x424D0200
+     - 0x3B3E1001
 
-Both identification values are given with the default manufacturer field.
+The identification values are given with the default manufacturer field.

@@ -108,7 +108,8 @@ Hierarchy
    * - ``mbist``
      - 1
      - clk
-     - BIST request synchronizer, March C- engine, result
+     - BIST request synchronizer, March C- engine with solid and
+       checkerboard passes, compare stages, result
 
 Conventions
 -----------
@@ -341,13 +342,17 @@ its ``use`` bit clear.
      - 384, 128, 128
      - read registers
 
-In release 1.1 the ports are the same. A second pass of the engine sets
-``background``, the odd bits of every BIST data bus come from a register of
-their own (``din_odd``), which holds the complement of ``din`` in that pass,
-and each read word is compared bit by bit with the expected word. A register
-for each macro (``mismatch_held``), placed beside the macro, holds its
-mismatch bit for one cycle, and ``fail`` and ``failed`` take it from there.
-The state machine settles for one more cycle before EXIT.
+The engine runs March C- on the single-port macros and port A of the
+two-port macros together, then on port B, first on solid words and then
+again with ``background`` set. The even bits of every BIST data bus come
+from ``din`` and the odd bits from a register of their own (``din_odd``),
+which holds the complement of ``din`` while ``background`` is set. Each read
+word is compared bit by bit with the expected word, built the same way, two
+cycles after the read. A register for each macro (``mismatch_held``),
+placed beside the macro, holds its mismatch bit for one cycle, and ``fail``
+and ``failed`` take it from there. After the last read the state machine
+passes DRAIN and SETTLE before EXIT, so that the last read reaches the
+result.
 
 ``tap``
 
@@ -401,3 +406,13 @@ is accepted only once its slot is assigned, so a second entry could never
 fill. Role overheads of a few cycles bring the pair interval at 12 lanes to
 632 cycles against the 593 of the specification's table, inside the 912
 allowed.
+
+Releases
+--------
+
+This manual is of release 2.0. Release 1.1 has the same RTL apart from its
+VERSION and IDCODE words. In release 1.0 ``mbist`` has no ``background``,
+``din_odd``, ``mismatch_held`` or SETTLE state: it writes ``din`` to every
+bit, compares each read with an all-zero or all-one word and takes the
+mismatch bits straight into ``fail``. The spare cells and decap cells of
+release 2.0 are added by the layout and have no module in the RTL.

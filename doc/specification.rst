@@ -11,7 +11,8 @@ with the shifted reference pixels to the angiography stage.
 
 The block is one flat level named ``bmr`` in IHP SG13G2. It runs at 160 MHz
 (6.25 ns) at the slow corner (1.08 V, 125 C), with about 110,000 cells and 16
-SRAM macros.
+SRAM macros. This description is of release 2.0, and the Releases section
+gives how releases 1.0 and 1.1 differ from it.
 
 Data flow
 ---------
@@ -576,6 +577,64 @@ edge, at W / 6, W / 2 and 5 W / 6, and two on the west edge, at H / 4 and
 position, and a west tap on the west end of the nearest TopMetal2 strap.
 These ten points are the only sources of the IR drop analysis.
 
+Pin compatibility
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 is placed and routed anew and must fit any chip planned for
+release 1.0. Its die outline, every pin (name, layer, position and size),
+the ten supply taps and the TopMetal1 and TopMetal2 straps are those of
+release 1.0. A script compares the final layout with a committed record of
+the final DEF of release 1.0 and fails on any difference in them.
+
+Spare cells
+~~~~~~~~~~~
+
+Clusters of spare cells are placed so that a later fix can be made in the
+metal layers alone. A cluster takes two abutting rows and holds the cells
+below, with tie-low cells for its inputs.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1
+     - 2 each
+   * - sg13g2_inv_4, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_mux2_1,
+       sg13g2_xor2_1, sg13g2_buf_2, sg13g2_buf_8
+     - 1 each
+   * - sg13g2_slgcp_1 (clock gate)
+     - 1
+   * - sg13g2_sdfrbp_1 (scan flop with reset)
+     - 2
+
+The clusters stand in rows along each band between macro rows and along the
+north strip, about 300 um apart along a band. In the lane band and in the
+band between the histogram rows the two rows of clusters lie beside the
+read-register strips. One more cluster stands beside each control unit: the
+register port, the TAP, the BIST engine, ``slot_ctrl`` and ``egress``. No
+cluster is placed on a macro or its halo, in a channel narrower than 80 um,
+or in the inner corner, which is kept for the current stream's pins and
+input register.
+
+The inputs of the spare gates are tied low by the cluster's tie cells, at
+most seven inputs to a tie cell, and their outputs are left open. Every
+spare cell is dont_touch, so that no repair step sizes, moves or removes it.
+The spare flops and the spare clock gate take the ungated clk net ahead of
+the clock tree, so that the tree balances them with the other flops. The
+flops also take the reset of the clk domain and scan_en, and are stitched
+into the nearest clk scan chain. Only the flops' D pins and the clock
+gate's functional enable are tied, and the clock gate's test enable is on
+scan_en like that of every other gate.
+
+Every register of the block must lie within 210 um of a cluster, measured
+from its centre to the cluster's centre, and an own check of the routed
+layout fails on any register farther away. A register that the rows leave
+too far gets one more cluster at the nearest free place. The number of
+clusters and the chain lengths come from the layout run. The hand-off
+carries a spare list that gives every spare cell with its cluster and
+position.
+
 Test
 ----
 
@@ -617,29 +676,8 @@ filled in full, and every pair in flight finishes, including its output.
 Then ``mbist`` runs, both histograms are cleared, every slot is marked empty,
 and the streams open again. The start request is held on the ``tck`` side
 until the ``clk`` side acknowledges it, so a core reset does not lose a
-request made during it.
-
-Release 1.1
-~~~~~~~~~~~
-
-Release 1.1 adds the checkerboard pass to the memory BIST. It was made as a
-change to the routed layout of release 1.0, and the outline, pins, supply
-taps, port budgets, modes and clocks are those of release 1.0. Release 1.0
-differs as follows:
-
-- It ran the March C- sequence once, on solid words only, in 5,123 cycles.
-- It checked reads in two stages, from the macro's read register straight
-  into the result, and the engine waited one cycle less at the end of a run.
-- Its scan chains held 20 fewer flops. The flops added in release 1.1 are
-  all in the BIST engine, and the integration description gives the chain
-  lengths.
-
-The VERSION register and the identification register read new values in
-release 1.1, and the interface description lists those of both releases.
-The BIST_RESULT and STATUS registers and the TAP's BIST_START and
-BIST_STATUS instructions keep their meaning. A core reset during a run
-abandons it and clears its result, and trst_n leaves a run and its result in
-place, in both releases.
+request made during it. A core reset during a run abandons it and clears
+its result, and trst_n leaves a run and its result in place.
 
 Power
 -----
@@ -655,9 +693,156 @@ On the final netlist of layout r7 the block takes 64.5 mW at full load,
 record of run w1 splits these figures into clock, registers, logic and
 SRAMs.
 
+Decoupling
+~~~~~~~~~~
+
+Release 2.0 places 2,100 pF of decap cells, sg13g2_decap_8 wherever it fits
+and sg13g2_decap_4 in narrower gaps. 42% of it lies in the lane band and in
+the read-register strips of the histogram macros, and the rest is spread
+evenly over the other rows. The amount is set by the room the layout has,
+not by the droop that the block allows, as derived below.
+
+With inputs always ready the block draws about 1.9 times full load (design
+review R5), about 121 mW at the typical corner. An effective
+121 mW / (1.2 V)^2 / 160 MHz = 525 pF (C_sw) is then charged in each cycle,
+630 pC. If that charge comes from the capacitance C between the rails of
+the block alone, a cycle lowers the supply by
+
+.. code-block:: text
+
+   dV = V C_sw / (C_sw + C)
+
+The cells were timed at 1.08 V, 120 mV under the nominal supply. That
+margin is split as follows.
+
+.. list-table:: Supply margin at the slow corner
+   :header-rows: 1
+
+   * - Share
+     - Supply
+     - Basis
+   * - chip supply, package and ring up to the taps
+     - 5% (60 mV)
+     - assumed, because no figure is given for the chip's part
+   * - static drop of the block at 1.9 times full load
+     - 3.0% (36 mV)
+     - the limit of 2% at 1.25 times full load, scaled with the load
+   * - droop within one cycle
+     - 2% (24 mV)
+     - what is left
+
+A droop of 24 mV needs C = 525 pF x (1,200 / 24 - 1) = 25.7 nF.
+
+The block's own quiet nets supply part of it. The routed layout of release
+1.1 (layout e1) has 1,179 pF of wire capacitance in its extracted SPEF and
+1,104 pF of cell inputs by the typical Liberty, 2,284 pF over 137,287 nets.
+The net toggles of its full-load power run switch 238 pF a cycle, so at
+1.9 times full load about 452 pF switch and 1,832 pF stay quiet. A quiet net
+is held at one rail and decouples only through its capacitance to nodes at
+the other, which is taken as half, about 0.9 nF. The SRAM pins and
+internals and the n-well junctions are not counted, so the figure is low.
+``scripts/decap_cap/block_cap.py`` makes these figures from the DEF, SPEF,
+SAIF and Liberty.
+
+The capacitance of the decap cells was simulated with ngspice on the kit's
+cell netlists and device models, by a small signal at 160 MHz and by the
+current of a 100 mV ramp about the bias, which agree within 0.3%
+(``scripts/decap_cap/run.py``).
+
+.. list-table:: Decap cells
+   :header-rows: 1
+
+   * - Cell
+     - Area (um2)
+     - Typical, 1.2 V, 25 C
+     - Slow, 1.08 V, 125 C
+     - Leakage, typical
+   * - sg13g2_decap_8
+     - 12.70
+     - 35.5 fF (2.79 fF/um2)
+     - 33.8 fF (2.66 fF/um2)
+     - 0.67 nA
+   * - sg13g2_decap_4
+     - 7.26
+     - 17.9 fF (2.47 fF/um2)
+     - 17.1 fF (2.35 fF/um2)
+     - 0.33 nA
+
+The 24.8 nF still missing would take 8.9 mm2 of sg13g2_decap_8, where layout
+e1 has 1.52 mm2 of free sites (its fill cells). The decaps may take about
+half of them, because fill, the repair buffers and the router need the
+rest, which is 0.76 mm2 or 2,120 pF. The target is therefore 2,100 pF,
+about 59,000 sg13g2_decap_8. With the block's own 0.9 nF the droop bound
+becomes 1,200 mV x 525 / (525 + 2,100 + 916) = 178 mV (14.8%), against
+24 mV allowed and 437 mV without decaps. Their leakage adds about 0.05 mW,
+so the idle ratio rises by about 0.1 point.
+
+This bound takes no charge through the taps within the cycle. From the
+static drop of release 1.0 (9.90 mV at 66.5 mA, 1.25 times full load) the
+grid has about 0.15 ohm from the worst cell to the taps, which with 3 nF
+gives a time constant of about 0.45 ns, short against the 6.25 ns cycle.
+The droop that the cells see therefore depends mostly on the chip's ring
+and package and on the shape of the current within a cycle. No dynamic
+drop analysis was run, so the 24 mV allowance is not verified.
+
+The lane band, which holds the read registers of both slot rows, and the
+strips beside the histogram macros carry 50.3% of the capacitance toggled
+at full load and hold 41.5% of the free sites of layout e1 (0.63 mm2).
+Half of their free sites, 0.32 mm2 or 882 pF, is 42% of the target, and
+the remaining 1,218 pF take 49% of the free sites elsewhere.
+
 Sizing
 ------
 
 LANES is a package parameter, one of 4, 5, 6, 8 and 12. At other counts the
 extra lanes add cells and no throughput. It is planned at 8 and set after the
 first synthesis to the count that comes nearest 110,000 cells.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Layout
+     - Memory BIST
+     - BIST run (clk cycles)
+     - VERSION
+     - Identification register
+   * - 1.0
+     - full layout
+     - solid words, two check stages
+     - 5,123
+     - 0x424D0100
+     - 0x1B3E1001
+   * - 1.1
+     - change to the routed layout of 1.0
+     - solid words and checkerboard, three check stages
+     - 10,244
+     - 0x424D0101
+     - 0x2B3E1001
+   * - 2.0
+     - new layout with the pins of 1.0
+     - as 1.1
+     - 10,244
+     - 0x424D0200
+     - 0x3B3E1001
+
+Release 1.0 runs March C- once, on solid words, and checks each read in two
+stages, from the macro's read register straight into the result. Its BIST
+passes a bridge between neighbouring bits of a word, because solid words
+give both bits the same value, and the testbench's bridge runs read
+BIST_RESULT 0x00010000 on the release 1.0 RTL. Its engine also settles one
+cycle less at the end of a run, and it has 20 fewer scan flops.
+
+Release 1.1 has the function of release 2.0. It was made as a change to the
+routed layout of release 1.0, with the new cells in the free sites of the
+old logic.
+
+Release 2.0 is placed and routed from the RTL with the outline, pins, supply
+taps and top straps of release 1.0. It adds the spare clusters and the
+decap cells, which neither earlier release has. Its scan chains also hold
+the spare flops, so their lengths differ from those of both earlier
+releases. The ports, port budgets, modes, clocks, the registers other than
+VERSION and the TAP instructions are the same in all three releases.
