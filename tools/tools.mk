@@ -65,7 +65,7 @@ final_equivalence = EQCHECK_WORK=build/equivalence_final $(call equivalence,$(1)
 # are written relative to the flow's folder
 eco_step = $(call layout_in,$(1),vars) >/dev/null && { set -a; . $(1)/objects/ihp-sg13g2/bmr/base/vars.sh 2>/dev/null; set +a; } && \
 	SCRIPTS_DIR=$(FLOW_HOME)/scripts PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 UTILS_DIR=$(FLOW_HOME)/util \
-	ECO_REPAIR_TCL=$(CURDIR)/tools/eco_repair.tcl $(LAYPNR) -threads $(THREADS) -exit $(2) 2>&1 | tee $(3)
+	$(LAYPNR) -threads $(THREADS) -exit $(2) 2>&1 | tee $(3)
 
 # the same check in work folder $(1) against RTL files $(2), for netlist $(3)
 # with the synthesis hints in $(4)
