@@ -12,9 +12,9 @@ PICTURES := $(BUILD)/pictures
 RTL_FILES := rtl/bmr_pkg.sv $(filter-out rtl/bmr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOORPLAN_SCRIPTS := flow/config.mk $(addprefix flow/,outline.tcl floorplan.tcl scan_nets.tcl scan_swap.tcl macros.tcl read_registers.tcl rows.tcl tracks.tcl routing.tcl pdn.tcl write_def.tcl)
-PLACE_SCRIPTS := $(addprefix flow/,scan_stitch.tcl pins.tcl place_repair.tcl)
+PLACE_SCRIPTS := $(addprefix flow/,scan_stitch.tcl spares.tcl pins.tcl place_repair.tcl)
 CTS_SCRIPTS := $(addprefix flow/,clock_tree.tcl cts_repair.tcl)
-ROUTE_SCRIPTS := flow/global_route.tcl tools/route_repair.tcl
+ROUTE_SCRIPTS := flow/global_route.tcl flow/decaps.tcl tools/route_repair.tcl
 
 TEST ?= regs
 SEED ?= 1
@@ -109,6 +109,7 @@ $(REPORTS)/route/fast/setup.rpt: $(BUILD)/route_report.key
 $(BUILD)/final.gds: $(BUILD)/route.def
 	$(call layout,-j1 do-finish do-gds)
 	cp $(RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(LAYOUT)/reports/ihp-sg13g2/bmr/base/spares.csv $(BUILD)/spares.csv
 	cp $(RESULTS)/6_final.gds $@
 
 sim:
@@ -134,16 +135,14 @@ ci:
 
 CI_LATER := layout-signoff reset-hold-check early floorplan-check equivalence slack-check gating-check x-check scan-check \
 	route-check power-check clock-check final-equivalence final-checks utilization-check power-taps-check \
-	eco-final eco-layout-check eco-equivalence
-ci-checks: bench-check eco-bench-check final model-check place $(CI_LATER)
+	fault-checks pin-check spare-check
+ci-checks: bench-check final model-check place $(CI_LATER)
 
 # The mutant check's analysis of a survivor stops at a fixed limit of CPU
 # time, which it exceeds on a loaded machine (runs m3 and c1). In CI only the
 # layout flow runs beside it, and the other checks wait until it has ended.
-# The mutant checks of 1.0 and of the ECO's copy run one after the other.
 ifdef CI_STAGED
-eco-bench-check: | bench-check
-$(CI_LATER): | bench-check eco-bench-check
+$(CI_LATER): | bench-check
 endif
 
 model-check:
@@ -232,8 +231,8 @@ layout-signoff: $(BUILD)/final.gds
 power-taps-check: $(BUILD)/final.gds
 	python3 scripts/power_taps.py $(BUILD)/final.def --check signoff/bmr.toml
 
-# the final DEF is written with the GDS
-$(BUILD)/final.def: $(BUILD)/final.gds ;
+# the final DEF and the spare list are written with the GDS
+$(BUILD)/final.def $(BUILD)/spares.csv: $(BUILD)/final.gds ;
 
 $(BUILD)/final.spef: $(BUILD)/final.gds
 	cp $(RESULTS)/6_final.spef $@
@@ -251,13 +250,12 @@ $(PICTURES)/congestion.png: $(BUILD)/cts.def flow/congestion_picture.tcl flow/ro
 	TREE_DEF=$(BUILD)/cts.def PICTURE_DIR=$(@D) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/congestion_picture.tcl
 
 # every stage from synthesis, the views, the own scripts and the full sign-off
-own-checks: final-checks final-equivalence clock-check utilization-check power-check power-taps-check reset-hold-check
+own-checks: final-checks final-equivalence clock-check utilization-check power-check power-taps-check reset-hold-check \
+	pin-check spare-check fault-checks
 
-signoff: final handoff handoff-read routed-pictures own-checks eco-final eco-handoff eco-pictures eco-own-checks
+signoff: final handoff handoff-read routed-pictures own-checks
 	signoff run signoff/bmr.toml
 	$(MAKE) ir-map
-	signoff run signoff/bmr_eco1.toml
-	$(MAKE) eco-ir-map
 
 # IR drop at 1.25 times full load, from the full sign-off run's IR check at
 # the typical corner (1.20 V)
@@ -269,7 +267,7 @@ ir-map:
 		--png $(CHECK_LOGS)/final/ir_map.png --report $(CHECK_LOGS)/final/ir_map.txt
 
 # own checks of the routed block, and the hand-off views
-include scripts/netsim.mk scripts/layout_checks.mk scripts/power.mk scripts/handoff.mk scripts/eco.mk
+include scripts/netsim.mk scripts/layout_checks.mk scripts/power.mk scripts/handoff.mk scripts/spares.mk scripts/releases.mk
 
 # the final netlist against the RTL, with scan held off
 .PHONY: final-equivalence

@@ -702,6 +702,12 @@ the read-register strips of the histogram macros, and the rest is spread
 evenly over the other rows. The amount is set by the room the layout has,
 not by the droop that the block allows, as derived below.
 
+The decaps are placed after the repair on extracted wires and before a last
+pass of detailed routing, which reroutes any wire that touches their
+Metal1. The kit's decap cells are of class SPACER, so the repair's own rounds
+of legalization and fill would take them for fillers. Every decap keeps two
+sites from other cells and 5 um from a spare cluster.
+
 With inputs always ready the block draws about 1.9 times full load (design
 review R5), about 121 mW at the typical corner. An effective
 121 mW / (1.2 V)^2 / 160 MHz = 525 pF (C_sw) is then charged in each cycle,

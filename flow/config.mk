@@ -35,6 +35,8 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+# spare clusters, on the chains and the clk net before the tree
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/spares.tcl
 export PRE_IO_PLACEMENT_TCL = $(LAYOUT_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
@@ -62,6 +64,14 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route.tcl
 
 # detailed route and fill
+# Decaps are inserted after the repair on extracted wires, whose rounds take
+# them for fillers because the kit's decap cells are of class SPACER, and
+# before a last detailed routing pass that clears Metal1 around them. The
+# total and the lane band's share are derived in the specification's
+# Decoupling section.
+export PRE_FILLCELL_TCL = $(LAYOUT_DIR)/decaps.tcl
+export DECAP_TARGET_PF = 2100
+export DECAP_BAND_SHARE = 0.42
 # plain fill cells, without the platform's decaps
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Margins of the repair on extracted wires after detailed routing, whose

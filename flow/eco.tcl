@@ -26,8 +26,6 @@ remove_fillers
 set eco_touched [dict create]
 global_route -start_incremental
 source $flow_dir/eco_patch.tcl
-source $flow_dir/scan_nets.tcl
-source $flow_dir/eco_scan.tcl
 
 # Wires of every net whose pins changed are routed again. The other nets
 # are held, so that the router neither takes them up around the congestion
@@ -56,64 +54,6 @@ global_route -end_incremental -congestion_report_file $::env(ECO_REPORT_DIR)/con
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(ECO_REPORT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $::env(RESULTS_DIR)/5_eco_route.odb
-
-# Repair on extracted wires, by the router's own command, may size and
-# buffer only the new cells and the nets that were routed again. Every other
-# cell is held in size and place.
-set new_cells [dict create]
-foreach cell $eco_cells { dict set new_cells [lindex $cell 0] 1 }
-foreach register $eco_registers { dict set new_cells [lindex $register 0] 1 }
-set held [dict create]
-foreach inst [$block getInsts] {
-    if {[dict exists $new_cells [$inst getName]]} continue
-    dict set held $inst [$inst getPlacementStatus]
-    $inst setDoNotTouch 1
-    if {[$inst getPlacementStatus] ni {FIXED LOCKED FIRM COVER}} { $inst setPlacementStatus LOCKED }
-}
-# sign-off's on-chip variation, so that the repair reads hold on the new
-# clock branch as the sign-off does
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-source $::env(ECO_REPAIR_TCL)
-dict for {inst status} $held {
-    $inst setDoNotTouch 0
-    $inst setPlacementStatus $status
-}
-foreach net $held_nets { $net setDoNotTouch 0 }
-
-# Hold into the new registers, read on wires from a SPEF at the fast
-# corner. The repair above reads extracted wires without their delay, and
-# took the hold of a check stage on the new clock branch as 0.19 ns better
-# than the sign-off did (trial e0g). A delay cell goes before each D pin
-# that lacks the margin, where setup has more than a nanosecond to spare.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_REPORT_DIR)/wires.spef
-read_spef $::env(ECO_REPORT_DIR)/wires.spef
-global_route -start_incremental
-set pads 0
-foreach register $eco_registers {
-    set pin [get_pins "[lindex $register 0]/D"]
-    for {set round 0} {$round < 3} {incr round} {
-        if {[get_property $pin slack_min] >= $::env(ECO_PAD_HOLD_MARGIN) || [get_property $pin slack_max] < 1.0} break
-        insert_buffer -load_pins $pin -buffer_cell $::env(ECO_PAD_CELL) -buffer_name eco1_hold_$pads -net_name eco1_hold_net_$pads
-        set pad [[net_driver [[[$block findInst [lindex $register 0]] findITerm D] getNet]] getInst]
-        $pad setPlacementStatus PLACED
-        foreach iterm [$pad getITerms] {
-            if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { dict set eco_touched [[$iterm getNet] getName] 1 }
-        }
-        incr pads
-    }
-}
-utl::report "hold pads before new registers: $pads"
-dict for {inst status} $held {
-    if {$status ni {FIXED LOCKED FIRM COVER}} { $inst setPlacementStatus LOCKED }
-}
-detailed_placement
-dict for {inst status} $held { $inst setPlacementStatus $status }
-global_connect
-foreach net $held_nets { $net setDoNotTouch 1 }
-global_route -end_incremental -congestion_report_file $::env(ECO_REPORT_DIR)/congestion_pads.rpt
-detailed_route -output_drc $::env(ECO_REPORT_DIR)/route_drc_pads.rpt -droute_end_iter 64 -verbose 1
 foreach net $held_nets { $net setDoNotTouch 0 }
 
 filler_placement $::env(FILL_CELLS)

@@ -7,11 +7,11 @@ HANDOFF_BUILD := $(BUILD)
 HANDOFF_RESULTS := $(RESULTS)
 MODES := func capture shift bist
 # Liberty views of other modes than func, at every corner
-LIBERTY_MODES :=
+LIBERTY_MODES := shift
 CORNER_VIEWS := $(foreach corner,slow typ fast,$(HANDOFF)/bmr_$(corner).lib)
 MODE_LIBERTY_VIEWS := $(foreach mode,$(LIBERTY_MODES),$(foreach corner,slow typ fast,$(HANDOFF)/bmr_$(mode)_$(corner).lib))
 MODE_VIEWS := $(foreach mode,$(MODES),$(HANDOFF)/bmr_$(mode).sdc)
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,bmr.gds bmr.def bmr.odb bmr.lef bmr.v bmr.spef) $(CORNER_VIEWS) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,bmr.gds bmr.def bmr.odb bmr.lef bmr.v bmr.spef bmr_spares.csv) $(CORNER_VIEWS) \
 	$(MODE_LIBERTY_VIEWS) $(MODE_VIEWS)
 HANDOFF_INPUTS := $(HANDOFF_BUILD)/final.gds flow/handoff.tcl $(SDC_FILES)
 
@@ -26,6 +26,10 @@ $(HANDOFF)/bmr.gds: $(HANDOFF_BUILD)/final.gds
 	cp $< $@
 
 $(HANDOFF)/bmr.def: $(HANDOFF_BUILD)/final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/bmr_spares.csv: $(HANDOFF_BUILD)/spares.csv
 	mkdir -p $(@D)
 	cp $< $@
 

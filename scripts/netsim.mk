@@ -1,13 +1,13 @@
 # read after the Makefile, whose paths and macros it uses:
 #   make -f Makefile -f scripts/netsim.mk final-checks
 
-.PHONY: final-checks final-x-check final-scan-check bist-check idcode-check
+.PHONY: final-checks final-x-check final-scan-check bist-check idcode-check fault-checks rtl-fault-check netlist-fault-check
 FINAL_NETLIST ?= $(BUILD)/final.v
 FINAL_LOGS ?= $(CHECK_LOGS)/final
 FINAL_TIMEOUT ?= 30m
 BENCH_FILES := rtl/bmr_pkg.sv tb/bmr_ref_pkg.sv tb/bmr_tb.sv
 
-final-checks: final-x-check final-scan-check bist-check idcode-check
+final-checks: final-x-check final-scan-check bist-check idcode-check fault-checks
 
 # the flow leaves the fill and antenna cells out of this netlist
 $(BUILD)/final.v: $(BUILD)/final.gds
@@ -41,3 +41,34 @@ idcode-check: $(FINAL_NETLIST)
 	timeout $(FINAL_TIMEOUT) $(call simulate_netlist,bmr_tb,$(BENCH_FILES),$(FINAL_NETLIST),+test=tap +seed=$(SEED)) \
 		2>&1 | tee $(FINAL_LOGS)/tap.log
 	$(call verdict,$(FINAL_LOGS)/tap.log,BENCH PASS,BENCH FAIL|^ERROR at)
+
+# Bridges and stuck bits that the fault probe, a second top beside the bench,
+# forces onto the SRAM read data. On a netlist the probe finds the macros by
+# their flat names, which it takes with NETLIST defined.
+FAULT_RUNS := bist_bridge bist_faults
+FAULT_PROBE := tb/bist_fault_probe.sv
+FAULT_LOGS ?= $(CHECK_LOGS)/faults
+
+fault-checks: rtl-fault-check netlist-fault-check
+
+# run $(2) must end in BENCH PASS with the probe's summary line, in log $(1)
+fault_verdict = grep -q '^BENCH PASS' $(1) && grep -q '^BIST FAULT PROBE' $(1) && ! grep -qE 'BENCH FAIL|^ERROR' $(1) \
+	|| { tail -5 $(1); echo "FAULT CHECK FAIL: $(2)"; exit 1; }; echo "$(2): $$(grep '^BIST FAULT PROBE' $(1))"
+
+rtl-fault-check:
+	mkdir -p $(FAULT_LOGS)
+	set -e; for run in $(FAULT_RUNS); do \
+		log=$(FAULT_LOGS)/rtl_$$run.log; \
+		timeout $(FINAL_TIMEOUT) $(call simulate_bench_probe,bist_fault_probe,$(FAULT_PROBE),,+test=$$run +seed=$(SEED)) > $$log 2>&1 \
+			|| { tail -5 $$log; echo "FAULT CHECK FAIL: $$run on the RTL"; exit 1; }; \
+		$(call fault_verdict,$$log,$$run on the RTL); \
+	done
+
+netlist-fault-check: $(FINAL_NETLIST)
+	mkdir -p $(FAULT_LOGS)
+	set -e; for run in $(FAULT_RUNS); do \
+		log=$(FAULT_LOGS)/netlist_$$run.log; \
+		timeout $(FINAL_TIMEOUT) $(call simulate_netlist,bmr_tb --top bist_fault_probe,$(BENCH_FILES) $(FAULT_PROBE),$(FINAL_NETLIST),-DNETLIST +test=$$run +seed=$(SEED)) \
+			> $$log 2>&1 || { tail -5 $$log; echo "FAULT CHECK FAIL: $$run on $(FINAL_NETLIST)"; exit 1; }; \
+		$(call fault_verdict,$$log,$$run on $(FINAL_NETLIST)); \
+	done
