@@ -254,3 +254,66 @@ intended. Each finding below was accepted and the plan changed.
      - bench run bist_faults, whose only faulty word is the last one read;
        seen to fail on a copy without the extra cycle, passed in runs o4
        and f8
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan of release 2.0 (a new base layout with the pins of release 1.0,
+spare clusters and decap cells) was reviewed in the same way, from the
+requirements and the plan alone. Each finding below was accepted and the
+plan changed. The ids S1 to S4 repeat those of the second review but name
+other findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare flops and clock gates with their clock pins tied would leave
+       about 90 flop and 45 gate clock pins unclocked, which fails the setup
+       check in the early run and in every mode.
+     - high
+     - The spare flops and the spare clock gate take the ungated clk net
+       ahead of the tree and are free of dont_touch. Only the flops' D and
+       the gate's enable are tied.
+     - the sign-off's constrained item in every mode (run f9), and the
+       early check in CI
+   * - S2
+     - A metal-only ECO that attaches a spare flop to the nearest clk leaf
+       makes that leaf drive 9 where the kit's fanout limit is 8. Its reset
+       and scan enable meet the same limit, and a metal-only change cannot
+       mend any of them.
+     - medium
+     - In the base layout each spare flop is a sink of the tree, takes its
+       domain's reset and scan enable, and is stitched into the nearest clk
+       chain.
+     - the scan shift check through every chain with the spares (chains of
+       577 to 590 flops on clk, 37 on reg_clk), the fanout items of the
+       sign-off (run f9), and the later metal-only ECO, which is not yet
+       done
+   * - S3
+     - The decap target of 280 pF came from the paced average, while a busy
+       cycle switches about 525 pF, and an insertion guided by static drop
+       fills the ends of the L first.
+     - medium
+     - The target is derived from the busy-cycle figure in the
+       specification. The share of the lane band and the read-register
+       strips is placed by script, and the rest is spread.
+     - the inserted capacitance by region in the layout record of run r8
+       (881.4 pF and 1,217.2 pF), with the specification's note that what
+       fits does not meet the one-cycle droop allowance and that no
+       dynamic drop analysis was run
+   * - S4
+     - A uniform 300 um grid puts cluster points on macros and in the inner
+       corner, and leaves registers in the east of the north strip 275 to
+       314 um from a cluster.
+     - low
+     - Clusters are placed by region, and none on a macro, in a narrow
+       channel or in the inner corner.
+     - ``make spare-check`` on layout r8 (farthest register 195.2 um), seen
+       failing on a list with three clusters removed

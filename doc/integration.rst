@@ -10,25 +10,28 @@ stage. It is a flat hard block in IHP SG13G2 with 16 SRAM macros, clocked at
 engine is placed in the notch of the L, next to the current stream pins.
 
 This manual gives what the chip needs to place, connect, time and finish the
-block. The delivered layout is that of run r7, release 1.0 (commit
-7694e5b). Run f6 rebuilt it from a clean checkout with ``make signoff``, and
-the release run v1 took it through the full sign-off in every mode and
-corner and ended ``SIGNOFF PASS``. The sign-off inside run f6, on the same
-files, ended open on one item, the mutant check (Open items). Behaviour at
-the ports is defined in the interface description and the specification.
+block. The delivered layout is release 2.0, layout r8, placed and routed
+anew at commit 61eec9b on the RTL of commit 54bbb1d, with the outline, pins,
+supply taps and top straps of release 1.0. Its full sign-off in every mode
+and corner is run f9.
 
-Release 1.1
------------
+.. lead: figure of run f9
 
-Release 1.1 adds a checkerboard pass to the memory BIST, so that a bridge or
-a coupling fault between neighbouring bits of an SRAM word is found. It was
-made as an ECO on the routed database of release 1.0: the cells of the
-changed logic were removed, the new cells were placed in free sites beside
-them, and every other cell kept its place. For the chip the two releases
-differ only as the table below gives. The outline, the pins and their
-order, the supply taps, the power grid, the port budgets, the clocks and
-the modes are those of release 1.0, and the frozen check of the release 1.1
-sign-off compares them with the 1.0 database (run e1).
+Behaviour at the ports is defined in the interface description and the
+specification. Figures that were measured on release 1.0 (layout r7) and
+not yet on layout r8 are labelled as release 1.0's where they appear.
+
+Releases
+--------
+
+Release 2.0 supersedes release 1.1. Both carry the checkerboard pass of the
+memory BIST, which finds a bridge or a coupling fault between neighbouring
+bits of an SRAM word. Release 1.1 was an ECO on the routed database of
+release 1.0, while release 2.0 is a new layout that adds spare cells and
+decap cells. For the chip the releases differ only as the table gives. The
+ports, port budgets, clocks, modes and TAP instructions are the same in all
+three. Releases 1.0 and 1.1 can still be built from commit 5851abb (the
+Scripts document, section ECO on the routed database).
 
 .. list-table::
    :header-rows: 1
@@ -36,54 +39,49 @@ sign-off compares them with the 1.0 database (run e1).
    * - Item
      - Release 1.0
      - Release 1.1
+     - Release 2.0
+   * - layout
+     - layout r7
+     - ECO on layout r7 (layout e1)
+     - layout r8, placed and routed anew
+   * - outline, pins, supply taps, TopMetal1 and TopMetal2 straps
+     - as delivered
+     - those of release 1.0 (frozen check of run e1)
+     - those of release 1.0 (pin check on the final DEF of layout r8: 351
+       pins with 480 shapes, 131 straps)
    * - views
-     - ``build/handoff/`` (``make handoff``)
-     - ``build/handoff_eco1/`` (``make eco-handoff``), with Liberty views
-       of mode shift added (``bmr_shift_slow.lib``, ``bmr_shift_typ.lib``,
-       ``bmr_shift_fast.lib``) for the chip's scan timing
+     - ``build/handoff/`` (``make handoff``), Liberty of mode func
+     - ``build/handoff_eco1/``, Liberty of modes func and shift
+     - ``build/handoff/`` (``make handoff``), Liberty of modes func and
+       shift, and the spare list ``bmr_spares.csv``
    * - scan chains
-     - 8,656 flops, chains of 574 and 575 on clk, 37 on reg_clk
-     - 8,676 flops: the 20 new flops of the BIST engine join the clk
-       chains nearest to them, which then hold 574 to 579 flops (below)
+     - 8,656 flops, 574 or 575 a clk chain, 37 on reg_clk
+     - 8,676 flops, 574 to 579 a clk chain, 37 on reg_clk
+     - 8,802 flops with the 126 spare flops, 577 to 590 a clk chain, 37 on
+       reg_clk (Test)
    * - BIST run
      - 5,123 clk cycles
+     - 10,244 clk cycles
      - 10,244 clk cycles (64.0 us at 160 MHz)
    * - VERSION register
      - 0x424D0100
      - 0x424D0101
+     - 0x424D0200
    * - identification register
      - 0x1B3E1001
      - 0x2B3E1001
+     - 0x3B3E1001
+   * - spare cells
+     - none
+     - none
+     - 63 clusters, 1,260 cells (Spare cells)
+   * - decap cells
+     - none
+     - none
+     - 63,571 cells, 2,098.6 pF (Power)
 
-.. list-table:: Scan chains of release 1.1 (run e1)
-   :header-rows: 1
-
-   * - Chains
-     - Clock
-     - Flops each
-   * - 5, 10, 12
-     - clk
-     - 574
-   * - 2, 3, 9, 13
-     - clk
-     - 575
-   * - 1, 4, 6
-     - clk
-     - 576
-   * - 7, 11, 14
-     - clk
-     - 577
-   * - 0, 8
-     - clk
-     - 579
-   * - 15
-     - reg_clk
-     - 37
-
-The test program must shift 579 bits a chain in release 1.1, and its BIST
-wait must allow for the longer run. Everything else in this manual holds for
-both releases, with the figures of release 1.0 where a section names its
-runs.
+The test program of release 2.0 must shift 590 bits into the longest chain,
+and its BIST wait must allow for the two passes.
 
 Hand-off views
 --------------
@@ -92,7 +90,8 @@ Hand-off views
 handoff-read`` reads each of them as a top would (scripts README). Each
 Liberty view is written in a session of its own, so that no corner takes
 another's delays, and every view is timed on the wires of ``bmr.spef``. The
-views of layout r7 were written and read in run h1.
+views of layout r8 are written in run h3. The readings given in this
+section were made on the views of release 1.0 (layout r7, run h1).
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +108,9 @@ views of layout r7 were written and read in run h1.
      - timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
        fast (1.32 V, -40 C) corners, written with the constraints of mode
        func, on the wires of ``bmr.spef`` and without the port drivers
+   * - ``bmr_shift_slow.lib``, ``bmr_shift_typ.lib``, ``bmr_shift_fast.lib``
+     - the same with the constraints of mode shift, for the chip's scan
+       timing
    * - ``bmr_func.sdc``, ``bmr_capture.sdc``, ``bmr_shift.sdc``,
        ``bmr_bist.sdc``
      - constraints of each mode on the built clock tree, without the port
@@ -122,6 +124,8 @@ views of layout r7 were written and read in run h1.
    * - ``bmr.odb``
      - the router's database of the final stage, for the router itself
        (other tools read ``bmr.def``)
+   * - ``bmr_spares.csv``
+     - the spare list, one line for each spare cell (Spare cells)
    * - ``MANIFEST``
      - every file above with its SHA-256 checksum and size, and the commit
        and state of the working tree that wrote them
@@ -149,17 +153,20 @@ registers.
 Every arc of a view counts from the clock at the block's pin, with the
 block's clock tree inside the arc. The clock tree path arcs give the
 earliest and the latest register clock pin, each midway between its early
-and late arrival, for a sharp edge at the pin. At the slow corner they read
-1.541 and 2.117 ns for clk (the SRAM clock pins are the earliest), 0.276
-and 0.278 ns for reg_clk, and 0.850 and 0.885 ns for tck.
+and late arrival, for a sharp edge at the pin. In the views of release 1.0
+they read 1.541 and 2.117 ns for clk at the slow corner (the SRAM clock
+pins are the earliest), 0.276 and 0.278 ns for reg_clk, and 0.850 and
+0.885 ns for tck (run h1).
 
 The port delays of the SDC views count from a reference register inside the
 block instead. A top that times a Liberty view against the block's port
 budgets moves each input delay later and each output delay earlier by the
 arrival of that register, the late arrival for maximum delays and the early
-one for minimum delays.
+one for minimum delays. The SDC files choose the register from the layout
+that they are written on, so the views of layout r8 can name other
+registers than the table, which gives those of release 1.0.
 
-.. list-table:: Reference registers of the SDC views, early and late arrival (ns, run h1)
+.. list-table:: Reference registers of the SDC views, early and late arrival (ns, release 1.0, run h1)
    :header-rows: 1
 
    * - Clock
@@ -183,19 +190,20 @@ one for minimum delays.
      - 0.532, 0.588
      - 0.367, 0.405
 
-Read this way, the views give the worst port slacks of the block's flat
-timing within 0.005 ns at every corner (run h1). The register port inputs
-and the resets are the exception. The block bounds their paths without
-clock latency, while an arc of the view holds the clock insertion, so the
-views are optimistic there by about the insertion delay (1.9 ns at the slow
-corner) and the top keeps the block's bounds on them (Constraints at the
-top).
+Read this way, the views of release 1.0 gave the worst port slacks of the
+block's flat timing within 0.005 ns at every corner (run h1). The register
+port inputs and the resets are the exception. The block bounds their paths
+without clock latency, while an arc of the view holds the clock insertion,
+so the views are optimistic there by about the insertion delay (1.9 ns at
+the slow corner) and the top keeps the block's bounds on them (Constraints
+at the top).
 
 Outline
 -------
 
 The die is the L polygon itself. Its corners, read from the DIEAREA of the
-final DEF of layout r7, are given counterclockwise from the origin.
+final DEF of layout r7, are given counterclockwise from the origin. The pin
+check found the die of layout r8 equal to it.
 
 .. list-table:: Corners of the die
    :header-rows: 1
@@ -250,8 +258,9 @@ supply straps, where the ring's taps land.
    * - the notch
      - all
      - Free for the FFT engine. The GDS of layout r7 has no shape in it, and
-       its prBoundary (189/4) is the L polygon (read with KLayout for this
-       manual).
+       its prBoundary (189/4) is the L polygon (read with KLayout for the
+       manual of release 1.0). The GDS of layout r8 has not been read this
+       way.
    * - the margin between the die edge and the core
      - all
      - Holds only the signal pins. The chip ring reaches across it to the
@@ -261,7 +270,7 @@ The LEF abstract gives the bounding box as its SIZE, because a LEF macro is
 a rectangle, and obstructs every layer from GatPoly to TopMetal2 over the L
 only, as two rectangles a layer (x 0 to 1,788.00 um over the full height,
 and x 1,788.00 to 2,979.84 um up to y = 1,024.38 um). The notch carries no
-obstruction (run h1).
+obstruction (release 1.0, run h1).
 
 Pins
 ----
@@ -272,10 +281,12 @@ the south edge. The west edge of the north arm has no pins, because the
 histogram SRAMs lie against it. The current stream pins are reached from the
 notch, at x above 1,788.00 um.
 
-The tables below are the output of ``scripts/pin_table.py`` on the final
-DEF of layout r7 (``build/bmr/final.def``). Positions are pin centres along
-the edge. The script groups the pins by interface, and the clock and reset
-of the register port and of the test access port are counted in those
+The tables below are the output of ``scripts/pin_table.py`` on the final DEF
+of layout r7. The pin check compares the final DEF of layout r8 with a
+record of that DEF, and found every pin equal in name, direction, layer,
+position and shape (351 pins with 480 shapes). Positions are pin centres
+along the edge. The script groups the pins by interface, and the clock and
+reset of the register port and of the test access port are counted in those
 interfaces.
 
 .. list-table:: Signal pins
@@ -383,7 +394,7 @@ Power
 The block has one supply, VDD at 1.20 V nominal, and its ground VSS. Its
 supply pins are the TopMetal1 and TopMetal2 straps of both nets.
 
-.. list-table:: Supply grid of layout r7
+.. list-table:: Supply grid
    :header-rows: 1
 
    * - Layer
@@ -418,19 +429,35 @@ places them. They are the power sources of the sign-off configuration and
 the only sources of its IR drop analysis. A south tap lands on the south end
 of a TopMetal1 strap and a west tap on the west end of a TopMetal2 strap.
 The tap points were checked against the routed straps of layout r7 by the
-supply tap check (run o3).
+supply tap check (run o3), and the pin check found every TopMetal1 and
+TopMetal2 strap of layout r8 equal to those of layout r7 (131 straps). The
+Metal1 rails and the Metal5 straps come from the same grid script and were
+not compared.
 
-The IR check reports the total power and the current of every grid
-resistor, not the current of each tap. The tap currents below are derived
-from its results of run f5 by the tap current script. For each tap, the currents of the grid segments
-that leave its source box (4 by 4 um on TopMetal1, 5 by 5 um on TopMetal2)
-are added. The five taps of each net add up to 53.17 mA (VDD) and 53.19 mA
-(VSS), against 63.8 mW / 1.20 V = 53.17 mA, the full-load power of the same
-run at the typical corner, so the IR check solves the grid at full load. The split holds for ideal sources at equal
-voltage. With the ring's own resistance the taps nearer the ring's feeds
-will carry more. The current at other corners was not measured.
+The block holds 63,571 decap cells (54,584 sg13g2_decap_8 and 8,987
+sg13g2_decap_4), 2,098.6 pF between VDD and VSS at the typical corner, of
+which 881.4 pF lie in the lane band and in 30 um strips beside the pin edges
+of the histogram macros, where the current density is highest, and
+1,217.2 pF in the rest of the core (layout r8). If a busy cycle drew its
+charge from them and the block's quiet nets alone, the supply would drop by
+about 178 mV, where the specification allows 24 mV within a cycle. The
+droop that the cells see therefore depends mostly on the chip's ring and
+package (the specification's Decoupling section). No dynamic drop analysis
+was run.
 
-.. list-table:: Supply taps and their current at full load (run f5)
+The IR check reports the total power and the current of every grid resistor,
+not the current of each tap. The tap currents below are those of release
+1.0, derived from the results of its run f5 by the tap current script, and
+have not been measured on layout r8. For each tap, the currents of the grid
+segments that leave its source box (4 by 4 um on TopMetal1, 5 by 5 um on
+TopMetal2) are added. The five taps of each net add up to 53.17 mA (VDD) and
+53.19 mA (VSS), against 63.8 mW / 1.20 V = 53.17 mA, the full-load power of
+the same run at the typical corner, so the IR check solves the grid at full
+load. The split holds for ideal sources at equal voltage. With the ring's
+own resistance the taps nearer the ring's feeds will carry more. The current
+at other corners was not measured.
+
+.. list-table:: Supply taps and their current at full load (release 1.0, run f5)
    :header-rows: 1
 
    * - Net
@@ -507,7 +534,7 @@ times full load, measured from ideal sources at the ten taps. The drop in
 the ring and the pads up to the taps therefore comes on top of the figures
 below and belongs to the chip's own budget.
 
-.. list-table:: IR drop against the block's limit
+.. list-table:: IR drop against the block's limit (release 1.0)
    :header-rows: 1
 
    * - Load
@@ -529,8 +556,10 @@ below and belongs to the chip's own budget.
      - 41%, 38%
      - f5, scaled from its IR check by the IR map (record w1)
 
-The worst drop lies south of the inner corner of the notch, at
-(1,768.8, 763.6) um (run f5).
+The worst drop of release 1.0 lies south of the inner corner of the notch,
+at (1,768.8, 763.6) um (run f5).
+
+.. lead: figure of run f9
 
 Clocks
 ------
@@ -579,14 +608,16 @@ either way.
      - 50
      - memory BIST at speed
 
-The clock tree was measured by the clock check of run o3 on layout r7. An
-arrival is the mean of the early and late arrival at a register's clock pin,
-less the time of the clock edge, timed with the constraints of mode func.
-The tree is the same in every mode. These arrivals include the driver that
-the block's own constraints put on every input, which the hand-off views
-leave out.
+The clock tree of release 1.0 was measured by the clock check of run o3 on
+layout r7. The tree of layout r8 is built with the same settings and also
+clocks the spare flops and spare clock gates, and has not been measured yet.
+An arrival is the mean of the early and late arrival at a register's clock
+pin, less the time of the clock edge, timed with the constraints of mode
+func. The tree is the same in every mode. These arrivals include the driver
+that the block's own constraints put on every input, which the hand-off
+views leave out.
 
-.. list-table:: Insertion delay and skew (run o3)
+.. list-table:: Insertion delay and skew (release 1.0, run o3)
    :header-rows: 1
 
    * - Sinks
@@ -620,10 +651,12 @@ leave out.
      - 0.393, 0.400, 0.407
      - 0.014
 
-The SRAM clock pins lead their read registers by 0.349 to 0.467 ns at the
-slow corner. The chip's tree should deliver clk to the block's pin so that
-the block's mean arrival lines up with the clock at the FFT engine's and the
-other neighbours' registers.
+.. lead: figure of run f9
+
+In release 1.0 the SRAM clock pins lead their read registers by 0.349 to
+0.467 ns at the slow corner. The chip's tree should deliver clk to the
+block's pin so that the block's mean arrival lines up with the clock at the
+FFT engine's and the other neighbours' registers.
 
 The port budgets count from the clock edge as it arrives at one reference
 register of each clock, the register whose arrival is nearest the mean of
@@ -634,12 +667,10 @@ block's wires loaded, and the registers that they name, with their
 arrivals at each corner, are listed under Hand-off views.
 
 The Liberty views carry the insertion delay as clock tree path arcs on clk,
-reg_clk and tck: 1.541 and 2.117 ns for clk at the slow corner, the
-earliest SRAM clock pin and the latest flop (run h1). The clock check reads
-0.115 ns more (2.232 ns at the latest flop), which is the port driver that
-the views leave out. The views of run o3 gave 1.426 ns, because they were
-timed without the wires' delay; run h1 rewrote them on the extracted
-wires.
+reg_clk and tck. In release 1.0 they read 1.541 and 2.117 ns for clk at the
+slow corner, the earliest SRAM clock pin and the latest flop (run h1). The
+clock check read 0.115 ns more (2.232 ns at the latest flop), which is the
+port driver that the views leave out.
 
 Port budgets
 ------------
@@ -730,9 +761,9 @@ constraints must add what the views do not carry:
   26.25 ns from reg_clk and no hold check. The views give these inputs
   setup and hold arcs to clk, where the block samples them after the
   synchronized request.
-- For capture and shift, the netlist, SPEF and mode SDC. The views are
-  written in mode func (bist has the same constraints) and give scan_en and
-  test_mode no arcs.
+- For capture, the netlist, SPEF and mode SDC. The views are written in
+  modes func (bist has the same constraints) and shift, each with scan_en
+  and test_mode held constant.
 
 The tool that writes the Liberty views warned that it leaves out path
 exceptions given with ``-through`` or ``-to``, so a view can be tighter than
@@ -773,10 +804,11 @@ reg_rst_n must clear its release synchronizer.
 At power-up all three resets are held low until the supply and the clocks
 are stable, and each for at least its minimum length after that. The
 specification sets no order of release, and each reset can be applied alone
-with the effects below. The final netlist was simulated with trst_n,
-reg_rst_n and rst_n released in that order (run o3), and the testbench's
-resets run applies each reset alone during traffic and register transfers
-(sign-off bench check, run f4). After rst_n is released, cur_tready,
+with the effects below. The final netlist of release 1.0 was simulated
+with trst_n, reg_rst_n and rst_n released in that order (run o3). The
+testbench's resets run applies each reset alone during traffic and register
+transfers, and passed on the RTL of release 2.0 (sign-off bench check, run
+m6). After rst_n is released, cur_tready,
 ref_tready and out_tvalid stay low until both histograms have been cleared,
 270 clk cycles or less, and STATUS then reads 0x00000010.
 
@@ -819,29 +851,51 @@ Test
      - chain ends, shifted at 25 MHz (40 ns)
 
 Every flop of clk and reg_clk is a scan flop on one of 16 chains, and no
-chain mixes clocks. The 53 flops of the TAP stay off the chains. The chain
-lengths below come from the scan shift check on the final netlist of
-layout r7 (run o3), and a trace of the same netlist from each scan_in to its
-scan_out, made for this manual, gave the same lengths and clocks.
+chain mixes clocks. The 53 flops of the TAP stay off the chains. Each of
+the 126 spare flops follows the nearest clk flop in that flop's chain. Its
+D is tied low, so it loads 0 in capture. The chain lengths below are those
+of layout r8, as the layout flow traced them from each scan_in to its
+scan_out.
 
-.. list-table:: Scan chains (run o3)
+.. list-table:: Scan chains (layout r8)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
-   * - 0, 2, 5, 7, 10, 12
+   * - 0
      - clk
-     - 574
-   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+     - 577
+   * - 1, 11
      - clk
-     - 575
+     - 580
+   * - 2
+     - clk
+     - 581
+   * - 5, 8
+     - clk
+     - 583
+   * - 4, 14
+     - clk
+     - 584
+   * - 7, 12
+     - clk
+     - 586
+   * - 10
+     - clk
+     - 587
+   * - 6, 9, 13
+     - clk
+     - 588
+   * - 3
+     - clk
+     - 590
    * - 15
      - reg_clk
      - 37
 
-The 16 chains hold 8,656 flops. The shift check drove clk and reg_clk from
-one 40 ns clock.
+The 16 chains hold 8,802 flops, the 8,676 of release 1.1 and the 126 spare
+flops. The scan shift check drives clk and reg_clk from one 40 ns clock.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
 captures 0b0001. trst_n is not synchronized, and its release must come with
@@ -874,7 +928,9 @@ Shift-IR and Shift-DR. It has no output enable.
      - bypass
 
 Other codes select the bypass register. The identification register reads
-0x1B3E1001, which was read on the final netlist of layout r7 (run o3).
+0x3B3E1001 in release 2.0.
+
+.. lead: figure of run f9
 
 .. list-table:: Identification register
    :header-rows: 1
@@ -884,7 +940,7 @@ Other codes select the bypass register. The identification register reads
      - Value
    * - 31:28
      - version
-     - 0x1
+     - 0x3
    * - 27:12
      - part number
      - 0xB3E1
@@ -904,25 +960,35 @@ identification register's capture logic in the layout. Either must be
 followed by LVS and an IDCODE read on the changed netlist, and neither has
 been tried.
 
-The memory BIST runs March C- on all 16 SRAMs at the core clock, the
-single-port macros and port A of the two-port macros first, then port B. A
-run goes as follows:
+The memory BIST runs March C- twice on all 16 SRAMs at the core clock,
+first on solid words and then on the checkerboard background (0xAAAAAAAA
+for zeros and 0x55555555 for ones). In each pass the single-port macros and
+port A of the two-port macros run first, then port B. A run goes as
+follows:
 
 1. Shift BIST_START into the instruction register and enter Run-Test/Idle.
    The request is held in tck until the clk side takes it.
 2. The block admits no new pair. A pair that has begun on either stream is
    filled in full, and every pair in flight is sent in full.
-3. The BIST runs, both histograms are cleared and every slot is emptied,
-   and the streams open again.
+3. The BIST runs for 10,244 clk cycles (64.0 us at 160 MHz), both
+   histograms are cleared and every slot is emptied, and the streams open
+   again. The wait of the test program counts from the end of the last
+   pair in flight.
 4. Read BIST_STATUS until done (bit 16) is set, or read BIST_RESULT
    (0x06) over the register port. The macros passed when all 16 fail bits
    are 0, and BIST_RESULT then reads 0x00010000.
 
 STATUS bit 1 shows a pending or running BIST, bit 2 done and bit 3 a
-failure on some macro. A core reset abandons the run. The procedure was
-simulated on the final netlist of layout r7 from idle, with pairs in flight,
-and with one stream into a pair while trst_n was pulsed, and every macro
-passed each time (run o3).
+failure on some macro. A core reset abandons the run. On the RTL of
+release 2.0 the procedure passed in the testbench's bist run from idle and
+with pairs in flight (sign-off bench check, run m6), and in its bridge and
+fault runs each BIST failed the faulty macro alone (the Scripts document,
+section Memory faults in simulation). On the final netlist of
+release 1.0 it was simulated from idle, with pairs in flight, and with one
+stream into a pair while trst_n was pulsed, and every macro passed each
+time (run o3).
+
+.. lead: figure of run f9
 
 .. list-table:: Fail bits (BIST_STATUS and BIST_RESULT, bits 15:0)
    :header-rows: 1
@@ -935,6 +1001,74 @@ passed each time (run o3).
    * - 12 + 2h + b (h = 0, 1)
      - histogram h, b = 0 even bank, 1 odd bank
 
+Spare cells
+-----------
+
+Release 2.0 carries 63 clusters of spare cells, so that a later fix can be
+made by a metal-only change: the fix takes cells that are already placed,
+and only Metal1 to Metal5 and their vias change, while the base layers, the
+outline, the pins and the supply taps stay as they are. A cluster takes two
+abutting rows, 64 um wide, and the decaps keep 5 um from it, which leaves
+room for the wires of such a change.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Connection in the delivered layout
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1
+     - 2 each
+     - inputs tied low, output open
+   * - sg13g2_inv_4, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_mux2_1,
+       sg13g2_xor2_1, sg13g2_buf_2, sg13g2_buf_8
+     - 1 each
+     - inputs tied low, output open
+   * - sg13g2_sdfrbp_1
+     - 2
+     - clock from the clk tree, reset of the clk domain, scan enable from
+       the scan_en tree, on a clk chain, D tied low
+   * - sg13g2_slgcp_1
+     - 1
+     - clock from the clk tree, test enable on scan_en, enable tied low,
+       GCLK open
+   * - sg13g2_tielo
+     - 4
+     - at most seven tied inputs each
+
+The 1,260 spare cells include 126 spare flops. Clusters stand in rows along
+the lane band, the north strip and the band between the histogram rows,
+one beside each control unit (``u_reg_port``, ``u_tap``, ``u_mbist``,
+``u_slot_ctrl``, ``u_egress``), and 12 more where a register lay far from
+every other cluster. None stands on a macro, in a narrow channel or in the
+inner corner. Every register of the block lies within 210 um of a cluster
+centre, the farthest 195.2 um (spare check on the final DEF of layout r8:
+8,729 registers, 63 clusters).
+
+The spare list ``bmr_spares.csv`` of the hand-off gives every spare cell
+with its cluster and the lower-left corner of its placement.
+
+.. list-table:: Columns of the spare list
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``instance``
+     - instance name, ``spare_NN_<cell>_<a|b><k>``: cluster NN, ``a`` for
+       the lower row and ``b`` for the upper row, k counting the cells of one
+       kind in that row
+   * - ``cell``
+     - library cell
+   * - ``cluster``
+     - ``spare_NN``
+   * - ``x_um``, ``y_um``
+     - lower-left corner of the cell in the block (um)
+
+The spare gates are dont_touch, so no repair step sizes, moves or removes
+them. The spare flops and the spare clock gates are not, because the clock
+tree takes them as sinks like every other flop and gate. A metal-only change
+needs the block's sign-off again and new views, with the pins unchanged.
+
 What the chip completes
 -----------------------
 
@@ -945,15 +1079,16 @@ What the chip completes
      - State of the block
      - For the chip
    * - metal fill and density
-     - No metal fill, only filler cells. Density rules not run (run f4).
+     - No metal fill, only filler and decap cells. Density rules not run
+       (release 1.0, run f4).
      - fill over the block with its GDS in place, and check density there
    * - the kit's extra DRC rules
      - Not run, because the sign-off leaves them out for a block of this
        size (``[decks] extra_rules = false``). The 590 rules that were run
-       are clean (run f4).
+       on release 1.0 are clean (run f4).
      - run them on the chip with the block in place
    * - SRAM interiors
-     - black boxes in the block's DRC and LVS (run f4)
+     - black boxes in the block's DRC and LVS
      - The kit's layouts are merged into ``bmr.gds``, so the chip's DRC and
        LVS see them unless they are treated as black boxes there too.
    * - boundary register
@@ -968,26 +1103,33 @@ What the chip completes
    * - IDCODE manufacturer field
      - 0
      - rebuild or change the block (Test)
+   * - supply decoupling
+     - 2,098.6 pF of decap cells, too little to hold the droop of one busy
+       cycle to the specification's 24 mV alone. No dynamic drop analysis
+       was run.
+     - decoupling in the ring and package, and a dynamic drop analysis with
+       the block in place
+
+.. lead: figure of run f9
 
 Open items
 ----------
 
-``signoff/pending`` lists one item, ``bmr:mutants``. With it the sign-off
-of runs f5 and f6 ended open, and the release run v1 on the files of f6
-passed.
+``signoff/pending`` lists one item, ``bmr:mutants``, for release 2.0.
 
-The mutant check caught 25 of 30 mutants drawn over every module (83.3%),
-where 85% (26) is required, and 18 of 20 in control logic (90%, 70%
-required), in runs f5 and f6, and 26 of 30 in run v1. Mutant 22 drops the
-reset of ``u_phase_hist.target`` and is of the kind that the check sets
-aside. Its analysis proves that case in 10.8 to 12.4 s of CPU, but the
-check stops it at 15 s, so the count varies from run to run: 26 of 30 in
-runs m3 and v1, 25 in runs f5 and f6, with nothing else running in f6 and
-v1. The
-six other survivors were run again with waveforms over all twelve bench
-runs, and none changes a port of the block (run m3). The reset-hold check,
-all twelve bench runs in four states with that register held without its
-reset, passes; it is evidence from these runs and not a proof.
+.. lead: figure of run f9
+
+The mutant check on the RTL of release 2.0 caught 26 of 30 mutants drawn
+over every module (86.7%, 85% required) and 18 of 20 in control logic (90%,
+70% required) in run m6, and 25 of 30 in trial m7 on the same files with
+nothing else on the machine. Mutant 22 drops the reset of
+``u_phase_hist.target`` and is of the kind that the check sets aside. Its
+analysis proves that case in 12.0 to 21.8 s of CPU, but the check stops it
+at 15 s, so the count varies from run to run. The six other survivors were
+run again with waveforms over all twelve bench runs, and none changes a
+port of the block (run m6). The reset-hold check, every bench run with that
+register held without its reset, passes on the RTL of release 2.0. It is
+evidence from these runs and not a proof.
 
 The other known weaknesses are listed below, each from the run named.
 
@@ -998,21 +1140,28 @@ The other known weaknesses are listed below, each from the run named.
      - Figure
      - Run
    * - memory BIST
-     - Run in simulation without timing, so not at speed. March C- with
-       all-zero and all-one words finds no swap of two data bits.
-     - o3
+     - Run in simulation without timing, so not at speed. Solid and
+       checkerboard words give two bits of the same parity the same value,
+       so a swap of two such bits is not found.
+     - m6 (RTL of release 2.0)
+   * - global route
+     - 1 track of overflow at one gcell edge, at the mouth of the 30 um
+       channel between two current macros under the row's pin edge. The
+       detailed router resolves it.
+     - r8
    * - the sign-off's RTL check
      - 1,481 of 29,349 compare points (the lane multipliers) rest on 20,000
-       random cycles rather than a proof
+       random cycles rather than a proof (release 1.0)
      - f5
    * - power
-     - 63.8 mW at full load, without glitches
+     - 63.8 mW at full load, without glitches (release 1.0)
      - f5
    * - crossings in mode shift
-     - not searched
+     - not searched (release 1.0)
      - f5
    * - Liberty views
-     - mode func only; scan_en and test_mode have no arcs, and the register
-       port inputs and resets read about 1.9 ns optimistic at the slow
-       corner (Hand-off views)
-     - h1
+     - modes func and shift only, and the register port inputs and resets
+       read about 1.9 ns optimistic at the slow corner (Hand-off views)
+     - h1 (release 1.0)
+
+.. lead: figure of run f9

@@ -121,7 +121,8 @@ check parasitics {
         if {$line in $clock_ports} {
             lappend on_clock $line
         } elseif {[set pin [get_pins -quiet $line]] ne ""} {
-            if {[sta::is_clock $pin]} { lappend on_clock $line }
+            # open outputs, such as a spare clock gate's, drive no net
+            if {[$pin net] ne "NULL" && [sta::is_clock $pin]} { lappend on_clock $line }
         } elseif {[get_ports -quiet $line] eq ""} {
             error "unannotated driver '$line' not found"
         }

@@ -21,7 +21,8 @@ if {[catch {
     read_sdc $sdc
 
     # Every driven net must have its wires in the SPEF. Tie cells are left
-    # out, because their outputs carry constants and no timing.
+    # out, because their outputs carry constants and no timing, and so are
+    # open outputs, such as the spare cells', which have no wires.
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
             || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -30,9 +31,17 @@ if {[catch {
     if {$partial > 0} { fail "$partial drivers with part of their parasitics in $spef" }
     set drivers [lmap line [split $annotation \n] { if {![string match " *" $line]} continue; string trim $line }]
     if {[llength $drivers] != $unannotated} { fail "list of unannotated drivers can't be read" }
-    set missing [lsearch -all -inline -not -regexp $drivers {/L_(LO|HI)$}]
+    set missing {}
+    set open 0
+    foreach driver [lsearch -all -inline -not -regexp $drivers {/L_(LO|HI)$}] {
+        if {[[get_pins $driver] net] eq "NULL"} {
+            incr open
+        } else {
+            lappend missing $driver
+        }
+    }
     if {[llength $missing]} { fail "[llength $missing] drivers without parasitics in $spef, first [string trim [lindex $missing 0]]" }
-    puts "parasitics: every driver annotated but the $unannotated tie cell outputs"
+    puts "parasitics: every driver annotated but [expr {$unannotated - $open}] tie cell outputs and $open open outputs"
 
     set figures [dict create setup [worst_design_slack max] hold [worst_design_slack min]]
     foreach check {setup hold} {
