@@ -9,80 +9,95 @@ current A-line by it. It is one flat block in IHP SG13G2 with 16 SRAM macros,
 clocked at 160 MHz at the slow corner (1.08 V, 125 C), on an L-shaped outline
 around the FFT engine.
 
-Release 1.1 adds a checkerboard pass to the memory BIST as an ECO on the
-routed database of release 1.0 (section Release 1.1). `make signoff` from a
-clean checkout built and judged both releases (run f8): release 1.0 ended in
-`SIGNOFF PASS`, and release 1.1 in `SIGNOFF OPEN` on its mutant row alone,
-so release 1.1 is not signed off.
+The head of the repository builds release 2.0, a new base layout placed and
+routed from scratch with the function of release 1.1 (a checkerboard pass in
+the memory BIST), 63 clusters of spare cells and 2,099 pF of decaps, at
+release 1.0's outline, pins, supply taps and straps (section Release 2.0).
+Its full sign-off (run f9) ended in `SIGNOFF OPEN` on the mutant row alone,
+a fault of the sign-off's fixed time limit that signoff/pending records, so
+release 2.0 is not signed off. Release 1.0 (commit 7694e5b) ended in
+`SIGNOFF PASS` (run v1). Release 1.1 (commit 5851abb) ended open on the same
+row (run f8).
 
 ![routed block](runs/layout_small.png)
 
-Release 1.0 is commit 7694e5b. `make signoff` rebuilt it from a clean
-checkout (run f6), and the release run on the files it built, `signoff run
-signoff/bmr.toml --release` with the sign-off's version 1.6d (run v1), ended
-in `SIGNOFF PASS` with 30 checks passed: timing in every mode (func,
-capture, shift and bist) at the slow, typical and fast corners, DRC, LVS,
-IR drop, gate-level simulation and the mutant check among them. By that
-verdict the release is signed off (section Release 1.0).
-
-One check does not repeat. The sign-off that `make signoff` itself ran on
-the same files a few minutes earlier (run f6) ended in `SIGNOFF OPEN`: the
-mutant check caught 25 of 30 mutants where 26 are needed. Mutant 22 (the
-lost reset of the histogram role register `u_phase_hist.target`) is of the
-kind that the check sets aside, and its analysis proves that case in 10.8
-to 12.4 s of CPU, but the check stops it at 15 s, and patience does not
-raise that limit. Whether it ends in time varies from run to run: 26 of 30
-in runs m3, v1 and f8 and CI trial c2, 25 in runs f5 and f6, CI trial c1
-and trial m4, on an idle machine in f6, v1 and f8. signoff/pending keeps the row
-with a reason that starts with 'tool:', so a later run of the same files
-can end open again. The six other survivors were run again with waveforms
-over all twelve bench runs, and none of them changes a port of the block
-(runs/m3_mutants.rst). The own check `make reset-hold-check`, every bench
-run in four states with that register held as if it had no reset, passes
-(run f6); it is evidence from the bench's runs, not a proof. Every own
-check that `make signoff` runs passed in run f6.
-
 ## Targets and results
+
+Release 2.0, layout r8 at commit 61eec9b, signed by run f9 (`signoff run
+signoff/bmr.toml --record`, version 1.6d, 42 minutes) unless a row names
+another run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, every mode, slow corner with OCV | 0 ns at 6.25 ns | +0.237 ns (func and bist; +14.17 ns at 40 ns in capture and shift) | sign-off, run v1 (release) |
-| Hold, every mode, all corners | 0 ns | +0.097 ns (fast corner) | sign-off, run v1 |
-| Pair interval, inputs always ready | 912 cycles at 2 passes | 632 cycles | bench run workload, run v1 |
-| Latency, last input to first output beat | 1,194 cycles at 2 passes | 981 cycles | bench run workload, run v1 |
-| Cells | about 110,000 (ceiling 220,000) | 119,624 synthesized, 135,914 placed and routed | sign-off size and placement, run v1 |
-| Utilization over the L | 62% at RTL freeze | 62.07% (cells and SRAMs over the L's core) | utilization check, run f6 |
-| Die (bounding box) | 1.6:1, notch 0.4 W by 0.45 H, 62%; 5,553,000 to 5,553,100 um2 | 2,979.84 x 1,863.54 um, 5,553,051 um2 | sign-off goal die_area_um2, run v1 |
-| Static IR drop | 1.6% at full load | 0.660% (VDD, 7.92 mV), 0.615% (VSS, 7.38 mV) | sign-off ir, run v1 |
-| IR drop at 1.25 times full load | 2% | 0.825% (VDD, 9.90 mV), 0.769% (VSS) (runs/ir_map.png) | IR map of run f6 (make signoff), record w1 |
-| Full-load power | | 63.8 mW (clock 13.9, SRAMs 5.9) at the typical corner | sign-off power, run v1 |
-| Idle power | under 15% of full load | 6.2% (3.98 of 64.54 mW) | power check, run f6; split in runs w1 and w2 |
-| Half-load power | under 60% of full load | 51.5% (33.25 of 64.54 mW) | power check, run f6; split in runs w1 and w2 |
-| Gated flops | at least 90% of all flops | 98.4% (8,572 of 8,709) | gating check, CI trial c1 |
-| Clock tree, clk, slow corner | skew 0.40 ns, latest flop 2.5 ns, SRAM lead 0.2 to 0.6 ns | 0.202 ns, 2.232 ns, 0.349 to 0.467 ns | clock check, run f6 |
-| Coverage, lines and branches | 90% | lines 100%, branches 99.2% | sign-off coverage, run v1 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 18 of 20 (90%) in run v1; 25 of 30 (83.3%, a miss, pending with 'tool:') in run f6 on the same files | sign-off mutants, runs v1 and f6 |
-| DRC, LVS, routing, antennas | clean | clean: 590 KLayout rules, 11 of 11 LVS items, 0 router violations | sign-off, run v1 |
-| BIST and IDCODE on the final netlist | pass | pass, all 16 SRAMs, IDCODE 0x1B3E1001 | final-netlist simulation, run f6 |
-| Final netlist against the RTL | equal | equal, scan held off | equivalence check, run f6 |
+| Setup, every mode, slow corner with OCV | 0 ns at 6.25 ns; 2.0 no less than 1.0's +0.237 ns | +0.318 ns (func and bist; +13.91 ns at 40 ns in capture and shift) | sign-off, run f9 |
+| Hold, every mode, all corners | 0 ns; 2.0 no less than +0.05 ns at the fast corner | +0.092 ns (fast corner) | sign-off, run f9 |
+| Pair interval, inputs always ready | 912 cycles at 2 passes | 632 cycles | bench run workload, run f9 |
+| Latency, last input to first output beat | 1,194 cycles at 2 passes | 981 cycles | bench run workload, run f9 |
+| Cells | about 110,000 (ceiling 220,000) | 120,163 synthesized (spares are not synthesized), 138,071 placed and routed without fill and decaps | sign-off size and placement, run f9 |
+| Utilization over the L | 62% at RTL freeze | 62.80% (cells and SRAMs over the L's core) | utilization check, run r8 |
+| Die (bounding box) | 5,553,000 to 5,553,100 um2 | 2,979.84 x 1,863.54 um, 5,553,051 um2, as release 1.0 | sign-off goal die_area_um2, run f9 |
+| Pins, supply taps, straps | those of release 1.0 | 351 pins with 480 shapes and 131 straps equal | pin check, run r8 |
+| Static IR drop | 1.6% at full load | 0.719% (8.63 mV) | sign-off ir, run f9 |
+| Full-load power | | 66.4 mW (clock 15.2, SRAMs 5.9, leakage 0.07) at the typical corner, decaps included | sign-off power, run f9 |
+| Spare clusters | every register within 210 um | 63 clusters, 1,260 cells, 126 spare flops; farthest register 195.2 um | spare check, run r8 |
+| Decaps | 2,100 pF (specification, Decoupling) | 2,098.6 pF, 881.4 pF in the lane band and read-register strips | layout record r8 |
+| Coverage, lines and branches | 90% | lines 100%, branches 99.2% | sign-off coverage, run f9 |
+| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%, pending with 'tool:') and 18 of 20 in run f9; 26 of 30 in run m6 on the same RTL | sign-off mutants, runs f9 and m6 |
+| DRC, LVS, routing, antennas | clean | clean, 0 router violations, LVS 11 of 11 items | sign-off, run f9 |
+| Clock tree, clk, slow corner | skew 0.40 ns, latest flop 2.5 ns, SRAM lead 0.2 to 0.6 ns | 0.188 ns, 2.033 ns, 0.370 to 0.483 ns | clock check, run r8 |
+| BIST, faults and IDCODE on the final netlist | pass | pass, bridges, stuck bits and last words found, IDCODE 0x3B3E1001 | own checks, run r8 |
+| Final netlist against the RTL | equal | equal, scan held off | equivalence check, run r8 |
+| Global route | no overflow | 1 track at one gcell edge under the current row (open) | layout record r8 |
 
-Figures come from the runs named in the last column; runs/ holds the run
-table and a record of each run that decided something. What the sign-off
-left unchecked (the kit's extra DRC rules, metal density, glitch power) is
-listed in runs/f1_signoff.rst, runs/r7_f3_o3.rst, runs/f5_signoff.rst and
-runs/v1_release.rst. Two weaknesses are known. The mutant check misses its
-bar by one mutant in some runs of the same files, as above, and the
-reset-hold check that stands in shows only the bench's twelve runs. The BIST
-runs in simulation without timing and with all-zero and all-one words only.
+The hand-off views of layout r8, with the spare list and the Liberty of
+modes func and shift, were written and read once (run h3, `make handoff
+handoff-read`, view comparison passed). The IR map at 1.25 times full load,
+the idle and half-load power ratios and the gated-flop share of release 2.0
+were not measured in this session (open, below). runs/r8_layout.rst holds the layout record with its trials,
+and runs/ the run table and the other records.
+
+## Release 2.0
+
+Release 2.0 folds the release 1.1 patch into rtl/ and tb/, at RTL freeze
+2.0 (commit 54bbb1d), with the bench runs of 1.1 (bridges, the last word
+read, interrupted runs), because the bridge runs show the 1.0 BIST passing
+a bridge between neighbouring bits. VERSION reads 0x424D0200 and the
+identification register 0x3B3E1001. Nothing else in rtl/ changed.
+
+The layout is built by the 1.0 flow and floorplan from synthesis on. After
+global placement, flow/spares.tcl places 63 clusters of 16 spare cells and
+four tie cells by region (two rows in the lane band, one along the north
+strip, two in the histogram band, one beside each control unit, and 12
+where a register was still far from every cluster), none on a macro, in a
+channel under 80 um or in the inner corner. The spare flops and clock gates
+join the ungated `clk` net before the tree, and the flops take the nearest
+leaf of their domain's reset and scan-enable trees and are spliced into the
+nearest chain, which then holds 577 to 590 flops. flow/decaps.tcl inserts
+the decaps after the repair on extracted wires and before a last detailed
+routing pass, because the kit's decap cells are of class SPACER and the
+repair's rounds took them for fillers (trials t2 and t3 in the record). The
+spare list goes into the hand-off as `bmr_spares.csv`.
+
+Open for release 2.0:
+
+| Item | Figure | Runs |
+|---|---|---|
+| signoff/pending `bmr:mutants` ('tool:') | 25 of 30 where 26 are needed in run f9; 26 of 30 in run m6; mutant 22's set-aside analysis needs 12.0 to 21.8 s of CPU against the fixed limit of 15 s | f9, m6, m7 |
+| signoff/pending `place_setup_slack` | the placed estimate is -0.053 ns on an SRAM read path with ideal clocks | CI trial c6 |
+| global route without overflow | 1 track at the mouth of a current-row channel; deeper channel blockages (t5) moved it | r8, t4, t5 |
+| decoupling | the one-cycle droop allowance of the specification is not met by what fits; no dynamic drop analysis was run | r8 |
+| not yet run on 2.0 | `make signoff` from a clean checkout, the IR map at 1.25 times full load, the power ratios and the gating share | |
+| Liberty views | register-port inputs and resets about 1.9 to 2.05 ns optimistic at the slow corner (measured on 1.0 and 1.1) | h1, h2 |
 
 ## RTL freeze
 
-The RTL is frozen at commit b9f2ef9, the last change to rtl/. The outline
-was sized at freeze from the routed cell area of run r1, as the
-specification's Floorplan section derives: W = 2,980 um for 62% of the L's
-core, a die bounding box (die_area_um2) of 5,553,051 um2. Any later change
-to rtl/ needs a reason from a report, a review or a failing test, named in
-its commit.
+RTL freeze 2.0 is commit 54bbb1d, which folds the release 1.1 patch into
+rtl/ and tb/. The first freeze, of releases 1.0 and 1.1, was commit
+b9f2ef9. The outline was sized at that freeze from the routed cell area of
+run r1, as the specification's Floorplan section derives: W = 2,980 um for
+62% of the L's core, a die bounding box (die_area_um2) of 5,553,051 um2,
+which release 2.0 keeps. Any later change to rtl/ needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Release 1.0
 
@@ -140,6 +155,10 @@ Changes since RTL freeze (b9f2ef9), none of them to rtl/:
   kept in tools/.
 
 ## Release 1.1
+
+The ECO files named in this section (eco/, signoff/bmr_eco1.toml and
+scripts/eco.mk) are at commit 5851abb. They left the head with release 2.0,
+which supersedes release 1.1.
 
 Release 1.1 adds a checkerboard pass to the memory BIST: the whole March C-
 sequence of 1.0 runs again with every odd bit of the written and expected
@@ -235,9 +254,14 @@ Open for release 1.1, besides those of 1.0:
 | nets rerouted | at most 4,380 | 4,210 |
 | ports, pins, pin order, outline | unchanged | unchanged |
 
-To build either release: `make final` and `make handoff` build release 1.0
-as before, and `make eco-final` and `make eco-handoff` build release 1.1 on
-top of it; `make signoff` builds both and signs both.
+To build each release: release 2.0 is built and signed at the head with
+`make signoff`. Releases 1.0 and 1.1 are rebuilt with `make release-1.1`,
+which makes a detached work tree of commit 5851abb under `build/releases/`
+and runs that commit's `make signoff` there with the same THREADS. That
+builds and signs release 1.0 first and then the ECO of release 1.1 on its
+routed database (147 minutes in run f8), and the logs stay in that tree.
+Release 1.0 alone can also be built from commit 7694e5b with `make signoff`
+(79 minutes in run f6).
 
 ## Using the repository
 
@@ -251,51 +275,39 @@ The test command, which CI runs, is:
     make ci
 
 It runs the reference model's self-test and the sign-off's lock, design,
-bench, coverage and mutant checks, builds the full design to the GDS, and
-runs the sign-off's early checks on the placed DEF and its placement, macro,
+bench, coverage and mutant checks, builds release 2.0 to the GDS, and runs
+the sign-off's early checks on the placed DEF and its placement, macro,
 grid, routing, antenna, structure and crossing checks on the routed block.
 Around these it runs the project's own checks: the floorplan and scan
 targets, equivalence of the placed and the final netlist with the RTL, the
-share of gated flops, the four-state reset check, the reset-hold check
-that stands in for the sign-off's set-aside of mutant 22, the scan shift, the BIST
-run and the IDCODE read on the final netlist, clock skew and insertion
-delay, utilization, the idle and half-load power ratios, the supply taps,
-and slack after placement and routing that signoff/pending does not list.
-For release 1.1 it checks that the patch applies, runs the sign-off's lock,
-design, bench, coverage and mutant checks on the patched copy after those of
-1.0, builds the ECO's layout, runs the sign-off's placement, macro,
-grid, routing, antenna and frozen checks on it, and proves its final
-netlist equal to the patched RTL in the two chained proofs of
-`make eco-equivalence` (added after CI trial c4).
+share of gated flops, the four-state reset check, the reset-hold check that
+stands in for the sign-off's set-aside of mutant 22, the scan shift, the
+BIST run, the memory fault runs and the IDCODE read on the final netlist,
+pin compatibility with release 1.0, the distance from every register to a
+spare cluster, clock skew and insertion delay, utilization, the idle and
+half-load power ratios, the supply taps, and slack after placement and
+routing that signoff/pending does not list. The mutant check runs beside
+the layout flow alone and the other checks start after it, because its
+analysis of mutant 22 is cut off on a loaded machine.
 
-The checks run side by side (make -j 8) and took 24 minutes (1,445 s)
-in CI trial c2, from a fresh clone of commit 6e1bfb7 with an empty HOME,
-on this 15-core machine with one single-threaded job beside it. With the
-checks of release 1.1 they took 40 minutes (2,422 s) in CI trial c4, from a
-fresh clone of commit e1a4393 with an empty HOME, beside the full sign-off
-f7 and the own checks of run o4; it rebuilt both layouts with the same final
-DEF checksums (c1d82825f3a4 for 1.0, 228008f3640c for the ECO) and caught 25
-of 30 mutants in each copy, under the pending rows. CI trial c5, from a
-fresh clone of commit 8e3e4eb with an empty HOME and the ECO's equivalence
-proofs added, passed in 39 minutes (2,351 s) beside an 8-thread
-equivalence job, with 25 of 30 mutants in each copy under the pending
-rows. Both are over the aim of 30 minutes. The mutant
-check runs beside the layout flow alone and the other checks start after
-it, because its analysis of mutant 22 is cut off on a loaded machine (it
-caught 26 of 30 in c2).
+With the checks of release 1.1 removed, CI trial c6 (a fresh clone of
+commit 61eec9b with an empty HOME) stopped after 20 minutes on the slack
+check of the placed estimate, which signoff/pending now lists. CI trial c7,
+of the commit that lists it, is recorded in runs/README.rst. Earlier trials
+took 24 minutes for release 1.0 alone (c2) and 39 minutes with release 1.1
+(c5).
 
 `make signoff` rebuilds every stage, writes and reads the hand-off views,
 draws the pictures, runs the own checks and the full sign-off, and draws
-the IR map, first for release 1.0 and then for the ECO of release 1.1
-(`make eco-final`, `eco-handoff`, `eco-pictures`, `eco-own-checks`, the
-sign-off of signoff/bmr_eco1.toml and `eco-ir-map`). From a clean checkout it took 79 minutes in run f6 (release 1.0
-alone, 42 of them in the sign-off), and 147 minutes for both releases in
-run f8 (35 minutes in the sign-off of 1.0 and 50 in that of 1.1).
+the IR map, for release 2.0. It has not yet been run from a clean checkout
+on release 2.0. For release 1.0 alone it took 79 minutes in run f6, and for
+releases 1.0 and 1.1 at commit 5851abb 147 minutes in run f8.
 
 `make handoff` writes the views for chip integration into build/handoff/:
 the routed database and its DEF, the GDS, a LEF abstract whose
-obstructions follow the L, Liberty at the slow, typical and fast corners
-(each written in a session of its own), the netlist, the SPEF of the
+obstructions follow the L, Liberty of modes func and shift at the slow,
+typical and fast corners (each written in a session of its own), the spare
+list, the netlist, the SPEF of the
 nominal extraction, the SDC of each mode, and a MANIFEST with each file's
 size and checksum and the commit. `make handoff-read` reads each view as
 the integrator will and compares the Liberty model with the block's own
@@ -321,7 +333,6 @@ same THREADS.
 | flow/ | floorplan, macro, pin, grid, scan, clock, routing, picture and hand-off scripts |
 | tools/ | synthesis script, tool commands, tool versions |
 | scripts/ | the project's own checks |
-| eco/ | the patch of release 1.1 and the design description of its copy |
-| signoff/ | sign-off configurations of both releases, locked limits, open items |
+| signoff/ | sign-off configuration, locked limits, open items |
 | doc/ | specification, interface, microarchitecture, review |
 | runs/ | run table, run records, pictures, recorded sign-off figures |
