@@ -124,8 +124,9 @@ placement put on it.
    spare clusters: 63
 
 Of the 63 clusters, 22 lie in the two rows of the lane band, 11 along the
-north strip, 11 in the histogram band, 5 beside the control units and 12
-where a register was over 180 um from every cluster after global placement.
+north strip, 13 in the two rows of the histogram band (six and seven), 5
+beside the control units and 12 where a register was over 180 um from every
+cluster after global placement (the placement log of r8).
 The own checks on the final DEF:
 
 .. code-block:: text

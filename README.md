@@ -83,7 +83,7 @@ Open for release 2.0:
 | Item | Figure | Runs |
 |---|---|---|
 | signoff/pending `bmr:mutants` ('tool:') | 25 of 30 where 26 are needed in run f9; 26 of 30 in run m6; mutant 22's set-aside analysis needs 12.0 to 21.8 s of CPU against the fixed limit of 15 s | f9, m6, m7 |
-| signoff/pending `place_setup_slack` | the placed estimate is -0.053 ns on an SRAM read path with ideal clocks | CI trial c6 |
+| signoff/pending `place_setup_slack` | the placed estimate is -0.053 ns on a lane path of u_lag_array with ideal clocks (the SRAM read paths read +0.193 ns) | CI trial c6, report of r8 |
 | global route without overflow | 1 track at the mouth of a current-row channel; deeper channel blockages (t5) moved it | r8, t4, t5 |
 | decoupling | the one-cycle droop allowance of the specification is not met by what fits; no dynamic drop analysis was run | r8 |
 | not yet run on 2.0 | `make signoff` from a clean checkout, the IR map at 1.25 times full load, the power ratios and the gating share | |
