@@ -4,6 +4,8 @@ include tools/power.mk
 POWER := build/power
 POWER_NETLIST ?= build/bmr/final.v
 POWER_SPEF ?= build/bmr/final.spef
+# the layout, for the leakage of the decaps, fill and diodes that the netlist leaves out
+POWER_DEF ?= build/bmr/final.def
 POWER_FULL_RUN ?= workload
 POWER_HALF_RUN ?= halfload
 POWER_IDLE_RUN ?= idle
@@ -15,10 +17,11 @@ POWER_STA_THREADS ?= 2
 STA ?= sta
 
 .PHONY: power-check
-power-check: $(POWER_NETLIST) $(POWER_SPEF) \
+power-check: $(POWER_NETLIST) $(POWER_SPEF) $(POWER_DEF) \
 		$(foreach run,$(POWER_RUNS),$(addprefix $(POWER)/$(run).,window nets.saif pins.saif power))
 	python3 scripts/power_ratio.py report --dir $(POWER) --full $(POWER_FULL_RUN) --half $(POWER_HALF_RUN) \
-		--idle $(POWER_IDLE_RUN) --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --out $(POWER)/power.rpt
+		--idle $(POWER_IDLE_RUN) --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --def $(POWER_DEF) \
+		--cell-liberty $(firstword $(POWER_LIBERTY)) --out $(POWER)/power.rpt
 
 # whole run: the testbench's verdict and the window it prints
 $(POWER)/%.window: $(POWER_NETLIST) $(POWER_BENCH) scripts/power_ratio.py

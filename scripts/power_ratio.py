@@ -543,6 +543,70 @@ def judge_run(directory, run):
     }, problems
 
 
+# Cells of the layout that the written netlist leaves out (decaps, fill and
+# antenna diodes) draw leakage in every load. The timer reads the netlist, so
+# their leakage is counted here from the final DEF and the cell library.
+DEF_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+NETLIST_INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\].]*)\s*\(")
+LEAKAGE_UNITS = {"1pW": 1e-12, "1nW": 1e-9, "1uW": 1e-6, "1mW": 1e-3, "1W": 1.0}
+
+
+def read_cell_leakage(path):
+    text = read_text(path, "Liberty")
+    unit = re.search(r'leakage_power_unit\s*:\s*"?(\w+)"?\s*;', text)
+    if not unit or unit.group(1) not in LEAKAGE_UNITS:
+        raise CheckError(f"{path}: no leakage_power_unit that the check knows")
+    scale = LEAKAGE_UNITS[unit.group(1)]
+    leakage = {}
+    for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{(.*?)\bcell_leakage_power\s*:\s*([-+0-9.eE]+)",
+                             text, flags=re.S):
+        if re.search(r"\bcell\s*\(", match.group(2)):
+            continue
+        leakage[match.group(1)] = float(match.group(3)) * scale
+    if not leakage:
+        raise CheckError(f"{path}: no cell_leakage_power found")
+    return leakage
+
+
+def physical_leakage(def_path, netlist_path, liberty_path):
+    """Leakage in watts of the DEF's cells that the netlist leaves out, by cell."""
+    instances = set()
+    for line in read_text(netlist_path, "netlist").splitlines():
+        match = NETLIST_INSTANCE.match(line)
+        if match:
+            # an escaped Verilog name loses its backslash, a DEF name the escapes of its brackets
+            instances.add(match.group(2).rstrip().removeprefix("\\"))
+    if not instances:
+        raise CheckError(f"{netlist_path}: no cell instances read")
+    counts = {}
+    inside = False
+    found = 0
+    for line in read_text(def_path, "DEF").splitlines():
+        if line.startswith("COMPONENTS "):
+            inside = True
+            continue
+        if line.startswith("END COMPONENTS"):
+            inside = False
+            break
+        if not inside:
+            continue
+        match = DEF_COMPONENT.match(line)
+        if not match:
+            continue
+        found += 1
+        name, cell = match.groups()
+        if name.replace("\\", "") in instances:
+            continue
+        counts[cell] = counts.get(cell, 0) + 1
+    if not found:
+        raise CheckError(f"{def_path}: no components read")
+    leakage = read_cell_leakage(liberty_path)
+    unknown = sorted(cell for cell in counts if cell not in leakage)
+    if unknown:
+        raise CheckError(f"{def_path}: cells left out of the netlist without a leakage figure: {', '.join(unknown)}")
+    return {cell: (count, count * leakage[cell]) for cell, count in sorted(counts.items())}
+
+
 def command_report(arguments):
     slots = (("full", arguments.full), ("half", arguments.half), ("idle", arguments.idle))
     results = {}
@@ -555,9 +619,22 @@ def command_report(arguments):
             except CheckError as error:
                 problems.append(f"{run}: {error}")
 
+    try:
+        physical = physical_leakage(arguments.def_file, arguments.netlist, arguments.cell_liberty)
+    except CheckError as error:
+        problems.append(f"cells outside the netlist: {error}")
+        physical = {}
+    physical_watts = sum(watts for _, watts in physical.values())
+    for run, result in results.items():
+        result["power"]["Physical"] = [0.0, 0.0, physical_watts, physical_watts]
+        total = result["power"]["Total"]
+        result["power"]["Total"] = total[:2] + [total[2] + physical_watts, total[3] + physical_watts]
+
     lines = ["Power of bmr at the typical corner (1.20 V, 25 C), routed netlist with extracted parasitics", ""]
     lines.append(f"netlist     {arguments.netlist}")
     lines.append(f"parasitics  {arguments.spef}")
+    lines.append(f"layout      {arguments.def_file} (cells that the netlist leaves out, leakage from "
+                 f"{arguments.cell_liberty})")
     lines.append("")
     lines.append(f"{'slot':<6}{'run':<10}{'window (ns)':<24}{'cycles':>7}  {'nets with activity':<26}"
                  f"{'unknown':>8}{'power (mW)':>12}")
@@ -581,9 +658,14 @@ def command_report(arguments):
         if not result:
             continue
         lines.append(f"{slot} ({run})")
-        for group in POWER_GROUPS:
+        for group in POWER_GROUPS[:-1] + ("Physical", "Total"):
             values = "".join(f"{1000 * value:>12.4f}" for value in result["power"][group])
             lines.append(f"  {group:<14}{values}")
+    lines.append("")
+
+    lines.append("Physical: leakage of the layout's cells that the netlist leaves out, added to every load")
+    for cell, (count, watts) in physical.items():
+        lines.append(f"  {cell:<20}{count:>8}{1000 * watts:>12.4f} mW")
     lines.append("")
 
     verdicts = []
@@ -653,6 +735,8 @@ def main():
     report.add_argument("--idle", required=True)
     report.add_argument("--netlist", required=True)
     report.add_argument("--spef", required=True)
+    report.add_argument("--def", dest="def_file", required=True)
+    report.add_argument("--cell-liberty", required=True)
     report.add_argument("--out", required=True)
 
     arguments = parser.parse_args()
