@@ -51,7 +51,15 @@ First review
        width of 2,980 um has reached it. The global route of run r6,
        which layout r7 shares, left 6 single tracks at SRAM edges (128 in
        run p3, 3 in run r5). The detailed router resolved them, and the
-       routing check of run f4 found no violation, open or short.
+       routing check of run f4 found no violation, open or short. The new
+       layout of release 2.0 (run r8) leaves 1 track at one gcell edge, at
+       the mouth of the 30 um channel between ``u_slot0_cur_odd`` and
+       ``u_slot1_cur_even`` under the current row's pin edge, over the
+       capacity that the router keeps after its layer adjustments but with
+       free tracks there. Soft blockages 20 um deeper in the channels
+       (trial t5) moved it to another gcell and left 1 track, so R2 stays
+       open for 2.0; the sign-off's routing check of runs f9 and f10 found
+       no violation.
    * - R3
      - One register set switched when the next pair entered correlate. A
        mode write at cycle 1,000 took effect at 1,600, in the middle of the
@@ -281,8 +289,8 @@ other findings.
      - The spare flops and the spare clock gate take the ungated clk net
        ahead of the tree and are free of dont_touch. Only the flops' D and
        the gate's enable are tied.
-     - the sign-off's constrained item in every mode (run f9), and the
-       early check in CI
+     - the sign-off's constrained item in every mode (runs f9 and f10),
+       and the early check in CI
    * - S2
      - A metal-only ECO that attaches a spare flop to the nearest clk leaf
        makes that leaf drive 9 where the kit's fanout limit is 8. Its reset
@@ -293,9 +301,9 @@ other findings.
        domain's reset and scan enable, and is stitched into the nearest clk
        chain.
      - the scan shift check through every chain with the spares (chains of
-       577 to 590 flops on clk, 37 on reg_clk), the fanout items of the
-       sign-off (run f9), and the later metal-only ECO, which is not yet
-       done
+       577 to 590 flops on clk, 37 on reg_clk; runs r8 and f10), the
+       fanout items of the sign-off (runs f9 and f10), and the later
+       metal-only ECO, which is not yet done
    * - S3
      - The decap target of 280 pF came from the paced average, while a busy
        cycle switches about 525 pF, and an insertion guided by static drop

@@ -13,13 +13,13 @@ This manual gives what the chip needs to place, connect, time and finish the
 block. The delivered layout is release 2.0, layout r8, placed and routed
 anew at commit 61eec9b on the RTL of commit 54bbb1d, with the outline, pins,
 supply taps and top straps of release 1.0. Its full sign-off in every mode
-and corner is run f9.
-
-.. lead: figure of run f9
+and corner is run f9. Run f10, ``make signoff`` from a clean checkout,
+rebuilt the same layout from the RTL, wrote and read every view of this
+manual and ran the own checks and the full sign-off again.
 
 Behaviour at the ports is defined in the interface description and the
 specification. Figures that were measured on release 1.0 (layout r7) and
-not yet on layout r8 are labelled as release 1.0's where they appear.
+not on layout r8 are labelled as release 1.0's where they appear.
 
 Releases
 --------
@@ -90,8 +90,9 @@ Hand-off views
 handoff-read`` reads each of them as a top would (scripts README). Each
 Liberty view is written in a session of its own, so that no corner takes
 another's delays, and every view is timed on the wires of ``bmr.spef``. The
-views of layout r8 are written in run h3. The readings given in this
-section were made on the views of release 1.0 (layout r7, run h1).
+views of layout r8 were written and read in run h3 and again in run f10.
+The readings of this section are those of layout r8, with release 1.0's
+(layout r7, run h1) beside them where they are given.
 
 .. list-table::
    :header-rows: 1
@@ -153,20 +154,43 @@ registers.
 Every arc of a view counts from the clock at the block's pin, with the
 block's clock tree inside the arc. The clock tree path arcs give the
 earliest and the latest register clock pin, each midway between its early
-and late arrival, for a sharp edge at the pin. In the views of release 1.0
-they read 1.541 and 2.117 ns for clk at the slow corner (the SRAM clock
-pins are the earliest), 0.276 and 0.278 ns for reg_clk, and 0.850 and
-0.885 ns for tck (run h1).
+and late arrival, for a sharp edge at the pin. In the slow view of layout
+r8 they read 1.418 and 1.971 ns for clk (the SRAM clock pins are the
+earliest), against 1.541 and 2.117 ns in release 1.0 (run h1).
 
 The port delays of the SDC views count from a reference register inside the
 block instead. A top that times a Liberty view against the block's port
 budgets moves each input delay later and each output delay earlier by the
 arrival of that register, the late arrival for maximum delays and the early
 one for minimum delays. The SDC files choose the register from the layout
-that they are written on, so the views of layout r8 can name other
-registers than the table, which gives those of release 1.0.
+that they are written on, so the views of layout r8 name other registers
+than those of release 1.0.
 
-.. list-table:: Reference registers of the SDC views, early and late arrival (ns, release 1.0, run h1)
+.. list-table:: Reference registers of the SDC views of layout r8, early and late arrival (ns, runs h3 and f10)
+   :header-rows: 1
+
+   * - Clock
+     - Reference clock pin
+     - Slow
+     - Typical
+     - Fast
+   * - clk
+     - ``u_egress.out_tdata[18]$_DFFE_PP_/CLK``
+     - 1.778, 1.965
+     - 1.151, 1.272
+     - 0.796, 0.880
+   * - reg_clk
+     - ``u_reg_port.reg_rdata[4]$_DFFE_PP0P_/CLK``
+     - 0.267, 0.295
+     - 0.172, 0.190
+     - 0.118, 0.131
+   * - tck
+     - ``u_tap.dr[29]$_DFFE_PP_/CLK``
+     - 0.750, 0.829
+     - 0.474, 0.524
+     - 0.317, 0.351
+
+.. list-table:: Reference registers of the SDC views of release 1.0 (ns, run h1)
    :header-rows: 1
 
    * - Clock
@@ -190,13 +214,21 @@ registers than the table, which gives those of release 1.0.
      - 0.532, 0.588
      - 0.367, 0.405
 
-Read this way, the views of release 1.0 gave the worst port slacks of the
-block's flat timing within 0.005 ns at every corner (run h1). The register
-port inputs and the resets are the exception. The block bounds their paths
-without clock latency, while an arc of the view holds the clock insertion,
-so the views are optimistic there by about the insertion delay (1.9 ns at
-the slow corner) and the top keeps the block's bounds on them (Constraints
-at the top).
+Read this way, the views of layout r8 gave the worst slack over all ports
+of the block's flat timing within 0.001 ns at every corner in mode func, and
+the worst slack of each interface within 0.002 ns in modes func and shift,
+with two exceptions (runs h3 and f10; release 1.0 within 0.005 ns, run h1).
+The test access input hold reads 0.016 to 0.038 ns lower in the views,
+which errs on the safe side. The register port inputs and the resets read
+higher. The block bounds their paths without clock latency, while an arc of
+the view holds the clock insertion, so the views are optimistic there by
+about the insertion delay (1.80 ns for the register port and 1.75 ns for
+the resets at the slow corner in mode func, 0.80 and 0.78 ns at the fast
+one), and the top keeps the block's bounds on them (Constraints at the
+top). The fast view's
+stream outputs have a clock-to-output of 1.114 to 1.751 ns against 2.549 to
+4.086 ns in the slow view, each written in a session with one corner
+loaded.
 
 Outline
 -------
@@ -534,6 +566,28 @@ times full load, measured from ideal sources at the ten taps. The drop in
 the ring and the pads up to the taps therefore comes on top of the figures
 below and belongs to the chip's own budget.
 
+.. list-table:: IR drop of layout r8 against the block's limit
+   :header-rows: 1
+
+   * - Load
+     - VDD
+     - VSS
+     - Limit
+     - Share of the limit used
+     - Run
+   * - full load
+     - 0.719% (8.63 mV)
+     - 0.611% (7.34 mV)
+     - 1.6%
+     - 45%, 38%
+     - f9 and f10, VSS scaled from the IR map
+   * - 1.25 times full load
+     - 0.899% (10.79 mV)
+     - 0.764% (9.17 mV)
+     - 2% (24.0 mV)
+     - 45%, 38%
+     - f10, the IR map of the sign-off's IR check
+
 .. list-table:: IR drop against the block's limit (release 1.0)
    :header-rows: 1
 
@@ -556,10 +610,11 @@ below and belongs to the chip's own budget.
      - 41%, 38%
      - f5, scaled from its IR check by the IR map (record w1)
 
-The worst drop of release 1.0 lies south of the inner corner of the notch,
-at (1,768.8, 763.6) um (run f5).
-
-.. lead: figure of run f9
+The worst drop of layout r8 lies just west of the notch's west edge and
+east of the histogram macros, at (1,701.6, 1,435.9) um (run f10). That
+of release 1.0 lay south of the inner corner of the notch, at (1,768.8,
+763.6) um (run f5). The decaps hold charge for a cycle's switching and do
+not change a static drop.
 
 Clocks
 ------
@@ -608,14 +663,48 @@ either way.
      - 50
      - memory BIST at speed
 
-The clock tree of release 1.0 was measured by the clock check of run o3 on
-layout r7. The tree of layout r8 is built with the same settings and also
-clocks the spare flops and spare clock gates, and has not been measured yet.
-An arrival is the mean of the early and late arrival at a register's clock
+The clock tree of layout r8 was measured by the clock check on its final
+database (run f10), and that of release 1.0 by run o3 on layout r7. The tree
+of layout r8 is built with the same settings and also clocks the 126 spare
+flops and 63 spare clock gates. An arrival is the mean of the early and late arrival at a register's clock
 pin, less the time of the clock edge, timed with the constraints of mode
 func. The tree is the same in every mode. These arrivals include the driver
 that the block's own constraints put on every input, which the hand-off
 views leave out.
+
+.. list-table:: Insertion delay and skew (layout r8, run f10)
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Slow: earliest, mean, latest (ns)
+     - Slow spread (ns)
+     - Fast: earliest, mean, latest (ns)
+     - Fast spread (ns)
+   * - clk flops
+     - 8,765
+     - 1.844, 1.934, 2.033
+     - 0.188
+     - 0.831, 0.864, 0.916
+     - 0.085
+   * - clk SRAM clock pins
+     - 20
+     - 1.480, 1.537, 1.566
+     - 0.086
+     - 0.662, 0.688, 0.703
+     - 0.041
+   * - reg_clk flops
+     - 37
+     - 0.363, 0.364, 0.364
+     - 0.001
+     - 0.153, 0.154, 0.155
+     - 0.001
+   * - tck flops
+     - 53
+     - 0.813, 0.830, 0.851
+     - 0.038
+     - 0.343, 0.350, 0.355
+     - 0.012
 
 .. list-table:: Insertion delay and skew (release 1.0, run o3)
    :header-rows: 1
@@ -651,10 +740,9 @@ views leave out.
      - 0.393, 0.400, 0.407
      - 0.014
 
-.. lead: figure of run f9
-
-In release 1.0 the SRAM clock pins lead their read registers by 0.349 to
-0.467 ns at the slow corner. The chip's tree should deliver clk to the
+In layout r8 the SRAM clock pins lead their read registers by 0.370 to
+0.483 ns at the slow corner (mean 0.408 ns) and 0.154 to 0.209 ns at the
+fast one, and in release 1.0 by 0.349 to 0.467 ns at the slow corner. The chip's tree should deliver clk to the
 block's pin so that the block's mean arrival lines up with the clock at the
 FFT engine's and the other neighbours' registers.
 
@@ -667,10 +755,11 @@ block's wires loaded, and the registers that they name, with their
 arrivals at each corner, are listed under Hand-off views.
 
 The Liberty views carry the insertion delay as clock tree path arcs on clk,
-reg_clk and tck. In release 1.0 they read 1.541 and 2.117 ns for clk at the
-slow corner, the earliest SRAM clock pin and the latest flop (run h1). The
-clock check read 0.115 ns more (2.232 ns at the latest flop), which is the
-port driver that the views leave out.
+reg_clk and tck. In the views of layout r8 they read 1.418 and 1.971 ns for
+clk at the slow corner, the earliest SRAM clock pin and the latest flop
+(runs h3 and f10). The clock check read 0.062 ns more (1.480 and 2.033 ns),
+which is the port driver that the views leave out. In release 1.0 they read
+1.541 and 2.117 ns, and the clock check 0.115 ns more (run h1).
 
 Port budgets
 ------------
@@ -928,9 +1017,8 @@ Shift-IR and Shift-DR. It has no output enable.
      - bypass
 
 Other codes select the bypass register. The identification register reads
-0x3B3E1001 in release 2.0.
-
-.. lead: figure of run f9
+0x3B3E1001 in release 2.0, on the RTL (bench run tap, run f9) and on the
+final netlist of layout r8 (the IDCODE check, run f10).
 
 .. list-table:: Identification register
    :header-rows: 1
@@ -983,12 +1071,13 @@ failure on some macro. A core reset abandons the run. On the RTL of
 release 2.0 the procedure passed in the testbench's bist run from idle and
 with pairs in flight (sign-off bench check, run m6), and in its bridge and
 fault runs each BIST failed the faulty macro alone (the Scripts document,
-section Memory faults in simulation). On the final netlist of
-release 1.0 it was simulated from idle, with pairs in flight, and with one
-stream into a pair while trst_n was pulsed, and every macro passed each
-time (run o3).
-
-.. lead: figure of run f9
+section Memory faults in simulation). On the final netlist of layout r8
+the bench run bist passed, and the fault runs on that netlist (stuck bits,
+bridges between neighbouring bits and a faulty last word, each in one
+macro) failed the faulty macro alone (own checks, run f10). These runs have
+no timing. On the final netlist of release 1.0 it was simulated from idle,
+with pairs in flight, and with one stream into a pair while trst_n was
+pulsed, and every macro passed each time (run o3).
 
 .. list-table:: Fail bits (BIST_STATUS and BIST_RESULT, bits 15:0)
    :header-rows: 1
@@ -1110,19 +1199,19 @@ What the chip completes
      - decoupling in the ring and package, and a dynamic drop analysis with
        the block in place
 
-.. lead: figure of run f9
-
 Open items
 ----------
 
-``signoff/pending`` lists one item, ``bmr:mutants``, for release 2.0.
-
-.. lead: figure of run f9
+``signoff/pending`` lists two items for release 2.0: ``bmr:mutants``, a
+fault of the sign-off's fixed time limit, and ``place_setup_slack``, the
+placed estimate of -0.053 ns on a lane path, which the layout's repair
+after the clock tree turns into +0.318 ns at sign-off. Neither changes the
+delivered views.
 
 The mutant check on the RTL of release 2.0 caught 26 of 30 mutants drawn
 over every module (86.7%, 85% required) and 18 of 20 in control logic (90%,
-70% required) in run m6, and 25 of 30 in trial m7 on the same files with
-nothing else on the machine. Mutant 22 drops the reset of
+70% required) in run m6, and 25 of 30 in trials m7 and m8 on the same RTL
+with nothing else on the machine, and in the full sign-offs f9 and f10. Mutant 22 drops the reset of
 ``u_phase_hist.target`` and is of the kind that the check sets aside. Its
 analysis proves that case in 12.0 to 21.8 s of CPU, but the check stops it
 at 15 s, so the count varies from run to run. The six other survivors were
@@ -1146,22 +1235,23 @@ The other known weaknesses are listed below, each from the run named.
      - m6 (RTL of release 2.0)
    * - global route
      - 1 track of overflow at one gcell edge, at the mouth of the 30 um
-       channel between two current macros under the row's pin edge. The
-       detailed router resolves it.
+       channel between two current macros under the row's pin edge. It
+       exceeds the capacity that the router keeps after its layer
+       adjustments, not the tracks there, and the detailed router resolves
+       it.
      - r8
    * - the sign-off's RTL check
      - 1,481 of 29,349 compare points (the lane multipliers) rest on 20,000
        random cycles rather than a proof (release 1.0)
      - f5
    * - power
-     - 63.8 mW at full load, without glitches (release 1.0)
-     - f5
+     - 66.4 mW at full load in the sign-off and 67.2 mW in the own power
+       check, both without glitches (63.8 mW in release 1.0, run f5)
+     - f9, f10
    * - crossings in mode shift
      - not searched (release 1.0)
      - f5
    * - Liberty views
      - modes func and shift only, and the register port inputs and resets
-       read about 1.9 ns optimistic at the slow corner (Hand-off views)
-     - h1 (release 1.0)
-
-.. lead: figure of run f9
+       read 1.75 to 1.80 ns optimistic at the slow corner (Hand-off views)
+     - h3, f10

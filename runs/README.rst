@@ -369,12 +369,100 @@ global route after placement. Area is placed standard cells, macros apart.
      -
      -
      - f8_signoff.rst
+   * - m6, m7, m8
+     - release 2.0 at 54bbb1d (m8 at 38154ed)
+     - mutant check of the 2.0 RTL alone on the machine, traces of every
+       survivor; 26 of 30 (m6), then 25 of 30 (m7, m8) when the analysis of
+       mutant 22 was cut off at its limit
+     -
+     -
+     -
+     -
+     -
+     -
+     - m6_mutants.rst
+   * - t1 to t5
+     - release 2.0 at 54bbb1d
+     - routed trials of spare and decap insertion (flow's report); decaps
+       before detailed routing undid every repair round (t2, t3)
+     - +0.061 to +0.400 (flow, routed)
+     -
+     - +0.098 to +0.107 (flow, routed)
+     - 1 or 2 (after repair)
+     -
+     -
+     - r8_layout.rst
+   * - r8
+     - release 2.0 at 54bbb1d, flow at 61eec9b
+     - GDS; 63 spare clusters, 2,098.6 pF of decaps after the repair and
+       before a last detailed routing pass
+     - +0.318 (sign-off, f9)
+     - 0
+     - +0.092 (sign-off, f9, fast)
+     - 1 (after repair)
+     - 0 (sign-off, f9)
+     - 1.815 (sign-off's cell area, f9)
+     - r8_layout.rst
+   * - c6
+     - release 2.0 at 61eec9b
+     - CI trial in a clean clone with an empty HOME; stopped after 20
+       minutes at the check of the placed estimate (-0.053 ns on a lane
+       path), later checks not reached
+     - -0.053 (placed estimate)
+     - -0.152
+     -
+     -
+     -
+     -
+     - f10_release_2.0.rst
+   * - c7
+     - release 2.0 at c0b3399
+     - CI trial stopped unfinished by hand at the end of a session; no
+       result
+     -
+     -
+     -
+     -
+     -
+     -
+     - f10_release_2.0.rst
+   * - f9
+     - release 2.0, layout r8 of 61eec9b, figures recorded in c0b3399
+     - full sign-off, recorded (signoff.csv); SIGNOFF OPEN on the mutant
+       row alone (25 of 30), 42 minutes
+     - +0.318 (sign-off, func and bist)
+     - 0
+     - +0.092 (sign-off, fast)
+     -
+     - 0 (sign-off, f9)
+     - 1.815
+     - f10_release_2.0.rst
+   * - h3
+     - release 2.0 at 61eec9b, layout r8
+     - hand-off views with the spare list and the shift-mode Liberty
+       written and each read once; view comparison passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - f10_release_2.0.rst
 
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the
 lane band).
 
-Pictures of run r7: layout.png and layout_small.png (the routed block),
+Pictures of layout r8 (release 2.0), drawn by run f10 and equal byte for
+byte to those drawn from the working checkout's build of r8: layout.png and
+layout_small.png (the routed block), congestion.png (a global route of its
+tree's database by OpenROAD with the flow's layer settings) and
+ir_map_r8.png (static drop at 1.25 times full load, from the IR check of
+run f10). The pictures of release 1.0 under the same names are in commit
+7694e5b.
+
+Pictures of run r7 (until commit 7694e5b under the names above; ir_map.png
+stays): layout.png and layout_small.png (the routed block),
 congestion.png (a global route of its tree's database, which r7 shares
 with r6, by OpenROAD with the flow's layer settings) and ir_map.png (static drop at 1.25 times full load,
 from the IR check of run f5, record w1). Run f6 rebuilt the layout from a

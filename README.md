@@ -15,7 +15,9 @@ the memory BIST), 63 clusters of spare cells and 2,099 pF of decaps, at
 release 1.0's outline, pins, supply taps and straps (section Release 2.0).
 Its full sign-off (run f9) ended in `SIGNOFF OPEN` on the mutant row alone,
 a fault of the sign-off's fixed time limit that signoff/pending records, so
-release 2.0 is not signed off. Release 1.0 (commit 7694e5b) ended in
+release 2.0 is not signed off. Run f10, `make signoff` from a clean
+checkout, rebuilt the same layout, passed every own check, wrote and read
+the hand-off and ended the same way (runs/f10_release_2.0.rst). Release 1.0 (commit 7694e5b) ended in
 `SIGNOFF PASS` (run v1). Release 1.1 (commit 5851abb) ended open on the same
 row (run f8).
 
@@ -24,8 +26,9 @@ row (run f8).
 ## Targets and results
 
 Release 2.0, layout r8 at commit 61eec9b, signed by run f9 (`signoff run
-signoff/bmr.toml --record`, version 1.6d, 42 minutes) unless a row names
-another run.
+signoff/bmr.toml --record`, version 1.6d, 42 minutes) and again by run f10
+(`make signoff` from a clean checkout of commit 90a1873), unless a row names
+another run. Run f10 rebuilt the final DEF byte for byte.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -38,23 +41,28 @@ another run.
 | Die (bounding box) | 5,553,000 to 5,553,100 um2 | 2,979.84 x 1,863.54 um, 5,553,051 um2, as release 1.0 | sign-off goal die_area_um2, run f9 |
 | Pins, supply taps, straps | those of release 1.0 | 351 pins with 480 shapes and 131 straps equal | pin check, run r8 |
 | Static IR drop | 1.6% at full load | 0.719% (8.63 mV) | sign-off ir, run f9 |
+| IR drop at 1.25 times full load | 2% | 0.899% (VDD, 10.79 mV), 0.764% (VSS) (runs/ir_map_r8.png) | IR map, run f10 |
 | Full-load power | | 66.4 mW (clock 15.2, SRAMs 5.9, leakage 0.07) at the typical corner, decaps included | sign-off power, run f9 |
+| Idle and half-load power | under 15% and 60% of full load | 10.2% and 53.6% (6.88 and 36.01 of 67.17 mW, decap leakage included) | power check, run f10 |
+| Gated flops | 90%; about 97.4% expected with the spares | 97.21% (8,608 of 8,855 with the 126 spare flops; 98.61% of 8,729 without) | gating check, by hand on the final netlist of r8 (record f10) |
+| Scan chains | every chain shifts | 15 chains on clk of 577 to 590 flops, one on reg_clk of 37, spares included | scan shift on the final netlist, run f10 |
 | Spare clusters | every register within 210 um | 63 clusters, 1,260 cells, 126 spare flops; farthest register 195.2 um | spare check, run r8 |
 | Decaps | 2,100 pF (specification, Decoupling) | 2,098.6 pF, 881.4 pF in the lane band and read-register strips | layout record r8 |
 | Coverage, lines and branches | 90% | lines 100%, branches 99.2% | sign-off coverage, run f9 |
-| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%, pending with 'tool:') and 18 of 20 in run f9; 26 of 30 in run m6 on the same RTL | sign-off mutants, runs f9 and m6 |
+| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%, pending with 'tool:') and 18 of 20 in runs f9 and f10; 26 of 30 in run m6 on the same RTL | sign-off mutants, runs f9, f10 and m6 |
 | DRC, LVS, routing, antennas | clean | clean, 0 router violations, LVS 11 of 11 items | sign-off, run f9 |
-| Clock tree, clk, slow corner | skew 0.40 ns, latest flop 2.5 ns, SRAM lead 0.2 to 0.6 ns | 0.188 ns, 2.033 ns, 0.370 to 0.483 ns | clock check, run r8 |
-| BIST, faults and IDCODE on the final netlist | pass | pass, bridges, stuck bits and last words found, IDCODE 0x3B3E1001 | own checks, run r8 |
-| Final netlist against the RTL | equal | equal, scan held off | equivalence check, run r8 |
+| Clock tree, clk, slow corner | skew 0.40 ns, latest flop 2.5 ns, SRAM lead 0.2 to 0.6 ns | 0.188 ns, 2.033 ns, 0.370 to 0.483 ns (fast corner: 0.085 ns, 0.916 ns, 0.154 to 0.209 ns) | clock check, runs r8 and f10 |
+| BIST, faults and IDCODE on the final netlist | pass | pass, bridges, stuck bits and last words found, IDCODE 0x3B3E1001 | own checks, runs r8 and f10 |
+| Final netlist against the RTL | equal | equal, scan held off | equivalence check, runs r8 and f10 |
 | Global route | no overflow | 1 track at one gcell edge under the current row (open) | layout record r8 |
 
 The hand-off views of layout r8, with the spare list and the Liberty of
-modes func and shift, were written and read once (run h3, `make handoff
-handoff-read`, view comparison passed). The IR map at 1.25 times full load,
-the idle and half-load power ratios and the gated-flop share of release 2.0
-were not measured in this session (open, below). runs/r8_layout.rst holds the layout record with its trials,
-and runs/ the run table and the other records.
+modes func and shift, were written and read in run h3 and again in run f10
+(`make handoff handoff-read`, view comparison passed, each corner's view
+written in a session of its own). runs/r8_layout.rst holds the layout
+record with its trials, runs/f10_release_2.0.rst the records of runs f9,
+h3 and f10, and runs/ the run table, the pictures of layout r8 and the other
+records.
 
 ## Release 2.0
 
@@ -66,9 +74,10 @@ identification register 0x3B3E1001. Nothing else in rtl/ changed.
 
 The layout is built by the 1.0 flow and floorplan from synthesis on. After
 global placement, flow/spares.tcl places 63 clusters of 16 spare cells and
-four tie cells by region (two rows in the lane band, one along the north
-strip, two in the histogram band, one beside each control unit, and 12
-where a register was still far from every cluster), none on a macro, in a
+four tie cells by region (22 in two rows along the lane band, 11 along
+the north strip, 13 in two rows of the histogram band, one beside each of
+the five control units, and 12 where a register was still far from every
+cluster), none on a macro, in a
 channel under 80 um or in the inner corner. The spare flops and clock gates
 join the ungated `clk` net before the tree, and the flops take the nearest
 leaf of their domain's reset and scan-enable trees and are spliced into the
@@ -82,12 +91,12 @@ Open for release 2.0:
 
 | Item | Figure | Runs |
 |---|---|---|
-| signoff/pending `bmr:mutants` ('tool:') | 25 of 30 where 26 are needed in run f9; 26 of 30 in run m6; mutant 22's set-aside analysis needs 12.0 to 21.8 s of CPU against the fixed limit of 15 s | f9, m6, m7 |
+| signoff/pending `bmr:mutants` ('tool:') | 25 of 30 where 26 are needed in runs f9 and f10 and trials m7 and m8; 26 of 30 in run m6; mutant 22's set-aside analysis needs 12.0 to 21.8 s of CPU against the fixed limit of 15 s | f9, f10, m6, m7, m8 |
 | signoff/pending `place_setup_slack` | the placed estimate is -0.053 ns on a lane path of u_lag_array with ideal clocks (the SRAM read paths read +0.193 ns) | CI trial c6, report of r8 |
-| global route without overflow | 1 track at the mouth of a current-row channel; deeper channel blockages (t5) moved it | r8, t4, t5 |
+| global route without overflow | 1 track at one gcell edge at the mouth of a current-row channel, over the router's adjusted capacity with free tracks there; deeper channel blockages (t5) moved it; the detailed router resolves it | r8, t4, t5 |
 | decoupling | the one-cycle droop allowance of the specification is not met by what fits; no dynamic drop analysis was run | r8 |
-| not yet run on 2.0 | `make signoff` from a clean checkout, the IR map at 1.25 times full load, the power ratios and the gating share | |
-| Liberty views | register-port inputs and resets about 1.9 to 2.05 ns optimistic at the slow corner (measured on 1.0 and 1.1) | h1, h2 |
+| Liberty views | register-port inputs and resets 1.75 to 1.80 ns optimistic at the slow corner | h3, f10 |
+| CI time | about 30 minutes asked; CI of commit 38154ed passed in 2,345 s (39 minutes) | CI of the stop at 38154ed, trial c8 |
 
 ## RTL freeze
 
@@ -292,16 +301,17 @@ analysis of mutant 22 is cut off on a loaded machine.
 
 With the checks of release 1.1 removed, CI trial c6 (a fresh clone of
 commit 61eec9b with an empty HOME) stopped after 20 minutes on the slack
-check of the placed estimate, which signoff/pending now lists. CI trial c7,
-of the commit that lists it, is recorded in runs/README.rst. Earlier trials
-took 24 minutes for release 1.0 alone (c2) and 39 minutes with release 1.1
-(c5).
+check of the placed estimate, which signoff/pending now lists. The CI of
+commit 38154ed, which lists it, passed in 2,345 s (39 minutes). CI_TRIAL_C8
+Earlier trials took 24 minutes for release 1.0 alone (c2) and 39 minutes
+with release 1.1 (c5). The issue's aim of about 30 minutes is not met.
 
 `make signoff` rebuilds every stage, writes and reads the hand-off views,
 draws the pictures, runs the own checks and the full sign-off, and draws
-the IR map, for release 2.0. It has not yet been run from a clean checkout
-on release 2.0. For release 1.0 alone it took 79 minutes in run f6, and for
-releases 1.0 and 1.1 at commit 5851abb 147 minutes in run f8.
+the IR map, for release 2.0. From a clean checkout of commit 90a1873 it
+took 94 minutes (5,620 s) in run f10, THREADS 4, exit 0
+(runs/f10_release_2.0.rst). For release 1.0 alone it took 79 minutes in run
+f6, and for releases 1.0 and 1.1 at commit 5851abb 147 minutes in run f8.
 
 `make handoff` writes the views for chip integration into build/handoff/:
 the routed database and its DEF, the GDS, a LEF abstract whose
@@ -311,7 +321,7 @@ list, the netlist, the SPEF of the
 nominal extraction, the SDC of each mode, and a MANIFEST with each file's
 size and checksum and the commit. `make handoff-read` reads each view as
 the integrator will and compares the Liberty model with the block's own
-timing (runs/h1_handoff.rst); doc/integration.rst is the integrator's
+timing (runs/h1_handoff.rst, runs/f10_release_2.0.rst); doc/integration.rst is the integrator's
 manual.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
