@@ -448,6 +448,19 @@ global route after placement. Area is placed standard cells, macros apart.
      -
      -
      - f10_release_2.0.rst
+   * - f10
+     - release 2.0 at 90a1873
+     - make signoff from a clean checkout: layout r8 rebuilt (final DEF
+       equal), views written and read, every own check passed, full
+       sign-off SIGNOFF OPEN on the mutant row alone (25 of 30), record
+       check 26 of 26; 94 minutes, exit 0
+     - +0.318 (sign-off, func and bist)
+     - 0
+     - +0.092 (sign-off, fast)
+     -
+     - 0 (sign-off, f10)
+     - 1.815
+     - f10_release_2.0.rst
 
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the
