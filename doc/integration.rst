@@ -291,8 +291,10 @@ supply straps, where the ring's taps land.
      - all
      - Free for the FFT engine. The GDS of layout r7 has no shape in it, and
        its prBoundary (189/4) is the L polygon (read with KLayout for the
-       manual of release 1.0). The GDS of layout r8 has not been read this
-       way.
+       manual of release 1.0). The GDS of layout r8 was read the same way,
+       by hand with KLayout's Python module: of its 38 layers none has a
+       shape whose bounding box overlaps the notch, but for the
+       prBoundary, which is the same L polygon.
    * - the margin between the die edge and the core
      - all
      - Holds only the signal pins. The chip ring reaches across it to the
@@ -479,8 +481,13 @@ was run.
 
 The IR check reports the total power and the current of every grid resistor,
 not the current of each tap. The tap currents below are those of release
-1.0, derived from the results of its run f5 by the tap current script, and
-have not been measured on layout r8. For each tap, the currents of the grid
+1.0, derived from the results of its run f5 by the tap current script. On
+the IR results of layout r8 (run f10) the same script gave 9.8 to 12.7 mA
+a tap on VDD and 8.1 to 12.9 mA on VSS at full load, but its VDD taps add up
+to 55.05 mA, 0.9946 times the 55.35 mA of 66.42 mW at 1.20 V, outside the
+script's bound of 0.5%, so the script failed there (VSS 0.9975). The missing
+0.3 mA was not traced, and the currents of layout r8 are not given as
+measured. For each tap, the currents of the grid
 segments that leave its source box (4 by 4 um on TopMetal1, 5 by 5 um on
 TopMetal2) are added. The five taps of each net add up to 53.17 mA (VDD) and
 53.19 mA (VSS), against 63.8 mW / 1.20 V = 53.17 mA, the full-load power of

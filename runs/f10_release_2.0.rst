@@ -362,3 +362,23 @@ c0b3399, was stopped by hand unfinished at the end of a session and gave no
 result. The CI of the stop at commit 38154ed passed in 2,345 s.
 
 CI_TRIAL_C8
+
+Supply tap currents
+-------------------
+
+The tap current script (scripts README, section Supply tap currents), run
+by hand on the IR results of run f10 in its clone:
+
+.. code-block:: text
+
+   power 66.42 mW at 1.2 V, 55.35 mA (build/signoff/bmr/report.json)
+   VDD 5 taps 55.05 mA, 0.9946 times power over supply
+   VSS 5 taps 55.21 mA, 0.9975 times power over supply
+   FAIL tap current: VDD taps carry 55.05 mA, 0.9946 times the 55.35 mA of 66.42 mW at 1.2 V, within 0.5% required
+
+On release 1.0 (run f5) the sums were 0.9999 and 1.0003. The script counts
+the current that crosses the edge of each tap's box and misses what cells
+inside a box draw directly; the box of the south VDD tap at x = 1,497.88 um
+holds spare flop ``spare_52_sdfrbp_1_a2`` on the free-running clk net, but
+whether that or something else accounts for the missing 0.3 mA was not
+traced. The miss is listed in the README and the integration manual.

@@ -96,6 +96,7 @@ Open for release 2.0:
 | global route without overflow | 1 track at one gcell edge at the mouth of a current-row channel, over the router's adjusted capacity with free tracks there; deeper channel blockages (t5) moved it; the detailed router resolves it | r8, t4, t5 |
 | decoupling | the one-cycle droop allowance of the specification is not met by what fits; no dynamic drop analysis was run | r8 |
 | Liberty views | register-port inputs and resets 1.75 to 1.80 ns optimistic at the slow corner | h3, f10 |
+| supply tap currents | the tap current script fails on the IR results of layout r8: VDD taps add up to 0.9946 of the block's current, outside its 0.5% bound; not traced | f10 |
 | CI time | about 30 minutes asked; CI of commit 38154ed passed in 2,345 s (39 minutes) | CI of the stop at 38154ed, trial c8 |
 
 ## RTL freeze
