@@ -461,6 +461,17 @@ global route after placement. Area is placed standard cells, macros apart.
      - 0 (sign-off, f10)
      - 1.815
      - f10_release_2.0.rst
+   * - c8
+     - release 2.0 at 36b5619
+     - CI trial in a fresh clone with an empty HOME; every check passed,
+       rc 0 in 2,014 s, mutants 25 of 30 (pending)
+     -
+     -
+     -
+     -
+     -
+     -
+     - f10_release_2.0.rst
 
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the

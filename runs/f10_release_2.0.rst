@@ -361,7 +361,21 @@ read paths at +0.193 ns, and the row now says so. Trial c7, of commit
 c0b3399, was stopped by hand unfinished at the end of a session and gave no
 result. The CI of the stop at commit 38154ed passed in 2,345 s.
 
-CI_TRIAL_C8
+CI trial c8 is a fresh clone of commit 36b5619 (the records of run f10 on
+top of 90a1873) run as CI runs it, from 17:16:32 UTC:
+
+.. code-block:: sh
+
+   env -i PATH="$PATH" HOME=/var/cache/ci8/home bash .ci/run
+
+It ended ``rc=0 seconds=2014`` (34 minutes). Its mutant check caught 25 of
+30 (pending), and the check of the placed estimate passed on its pending
+row (``PASS slack: setup WNS -0.053 ns after placement, listed in
+signoff/pending``). A poll of the log's length every 20 s and the times of
+the files show the GDS at 17:25, the last output of any other check at 17:31, and
+the sign-off's layout checks (``make layout-signoff``) ending last at
+17:50:06: their routing check wrote its shapes at 17:26:55 and then ran six
+tiles one after another, about three to four minutes each, until 17:50:01.
 
 Supply tap currents
 -------------------

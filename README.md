@@ -97,7 +97,7 @@ Open for release 2.0:
 | decoupling | the one-cycle droop allowance of the specification is not met by what fits; no dynamic drop analysis was run | r8 |
 | Liberty views | register-port inputs and resets 1.75 to 1.80 ns optimistic at the slow corner | h3, f10 |
 | supply tap currents | the tap current script fails on the IR results of layout r8: VDD taps add up to 0.9946 of the block's current, outside its 0.5% bound; not traced | f10 |
-| CI time | about 30 minutes asked; CI of commit 38154ed passed in 2,345 s (39 minutes) | CI of the stop at 38154ed, trial c8 |
+| CI time | about 30 minutes asked; trial c8 passed in 2,014 s (34 minutes), the CI of commit 38154ed in 2,345 s (39 minutes) | c8, CI of the stop at 38154ed |
 
 ## RTL freeze
 
@@ -303,9 +303,13 @@ analysis of mutant 22 is cut off on a loaded machine.
 With the checks of release 1.1 removed, CI trial c6 (a fresh clone of
 commit 61eec9b with an empty HOME) stopped after 20 minutes on the slack
 check of the placed estimate, which signoff/pending now lists. The CI of
-commit 38154ed, which lists it, passed in 2,345 s (39 minutes). CI_TRIAL_C8
-Earlier trials took 24 minutes for release 1.0 alone (c2) and 39 minutes
-with release 1.1 (c5). The issue's aim of about 30 minutes is not met.
+commit 38154ed, which lists it, passed in 2,345 s (39 minutes). CI trial
+c8, a fresh clone of commit 36b5619 run as CI runs it (`env -i` with an
+empty HOME, `.ci/run`), passed in 2,014 s (34 minutes), against an aim of
+about 30. Its last target to end was the sign-off's layout checks
+(`make layout-signoff`), whose routing check ran from 17:26 to 17:50 UTC,
+after the GDS at 17:25 (runs/f10_release_2.0.rst). Earlier trials took 24
+minutes for release 1.0 alone (c2) and 39 minutes with release 1.1 (c5).
 
 `make signoff` rebuilds every stage, writes and reads the hand-off views,
 draws the pictures, runs the own checks and the full sign-off, and draws
