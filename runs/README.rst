@@ -403,6 +403,17 @@ global route after placement. Area is placed standard cells, macros apart.
      - 0 (sign-off, f9)
      - 1.815 (sign-off's cell area, f9)
      - r8_layout.rst
+   * - g1
+     - release 2.0 at 90a1873
+     - global route of layout r8 with 100 congestion iterations in place of
+       30; the router stopped at its 20th with the same 1 track
+     -
+     -
+     -
+     - 1 (after its 20th iteration)
+     -
+     -
+     - r8_layout.rst
    * - c6
      - release 2.0 at 61eec9b
      - CI trial in a clean clone with an empty HOME; stopped after 20

@@ -148,3 +148,12 @@ pin edge, where the channel's north-south wires turn and the read
 registers' pins take the lower layers. Extending the channels' soft
 blockages 20 um below the row (t5) moved it to (1606, 562) um and left one
 track. The detailed router resolves it. The item stays open.
+
+The router reports the edge as over the capacity that it keeps after its
+layer adjustments, with free tracks there (``GRT-9010 1 gcell edges exceed
+the adjusted capacity by 1 tracks; all have free tracks``). Trial g1, on
+2026-12-24 in a copy of run f10's clone, gave the global route 100
+congestion iterations in place of the flow's 30
+(``GLOBAL_ROUTE_ARGS``). The router went from 1,723 tracks after its first
+pass to 1 track at its 17th extra iteration and stopped at its 20th with
+that track, as in r8, so the count of iterations is not what leaves it.

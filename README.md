@@ -93,10 +93,12 @@ Open for release 2.0:
 |---|---|---|
 | signoff/pending `bmr:mutants` ('tool:') | 25 of 30 where 26 are needed in runs f9 and f10 and trials m7 and m8; 26 of 30 in run m6; mutant 22's set-aside analysis needs 12.0 to 21.8 s of CPU against the fixed limit of 15 s | f9, f10, m6, m7, m8 |
 | signoff/pending `place_setup_slack` | the placed estimate is -0.053 ns on a lane path of u_lag_array with ideal clocks (the SRAM read paths read +0.193 ns) | CI trial c6, report of r8 |
-| global route without overflow | 1 track at one gcell edge at the mouth of a current-row channel, over the router's adjusted capacity with free tracks there; deeper channel blockages (t5) moved it; the detailed router resolves it | r8, t4, t5 |
+| global route without overflow | 1 track at one gcell edge at the mouth of a current-row channel, over the router's adjusted capacity with free tracks there; deeper channel blockages (t5) moved it, and 100 router iterations (g1) left it; the detailed router resolves it | r8, t4, t5, g1 |
 | decoupling | the one-cycle droop allowance of the specification is not met by what fits; no dynamic drop analysis was run | r8 |
 | Liberty views | register-port inputs and resets 1.75 to 1.80 ns optimistic at the slow corner | h3, f10 |
 | supply tap currents | the tap current script fails on the IR results of layout r8: VDD taps add up to 0.9946 of the block's current, outside its 0.5% bound; not traced | f10 |
+| mutant traces | seed 1 and the all-ones start state only, so they cover the twelve bench runs and prove nothing over other inputs | m6 |
+| idle power | the testbench drives random data while tvalid is low, about a quarter of the idle figure (measured on release 1.0) | w1 |
 | CI time | about 30 minutes asked; trial c8 passed in 2,014 s (34 minutes), the CI of commit 38154ed in 2,345 s (39 minutes) | c8, CI of the stop at 38154ed |
 
 ## RTL freeze
@@ -271,7 +273,7 @@ and runs that commit's `make signoff` there with the same THREADS. That
 builds and signs release 1.0 first and then the ECO of release 1.1 on its
 routed database (147 minutes in run f8), and the logs stay in that tree.
 Release 1.0 alone can also be built from commit 7694e5b with `make signoff`
-(79 minutes in run f6).
+(79 minutes in run f6). REL11_STATUS
 
 ## Using the repository
 
