@@ -273,7 +273,8 @@ and runs that commit's `make signoff` there with the same THREADS. That
 builds and signs release 1.0 first and then the ECO of release 1.1 on its
 routed database (147 minutes in run f8), and the logs stay in that tree.
 Release 1.0 alone can also be built from commit 7694e5b with `make signoff`
-(79 minutes in run f6). REL11_STATUS
+(79 minutes in run f6). The target itself was tried only as a dry run
+(scripts README, section ECO on the routed database).
 
 ## Using the repository
 
