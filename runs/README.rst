@@ -403,6 +403,19 @@ global route after placement. Area is placed standard cells, macros apart.
      - 0 (sign-off, f9)
      - 1.815 (sign-off's cell area, f9)
      - r8_layout.rst
+   * - r11
+     - releases 1.0 and 1.1 at 5851abb
+     - make release-1.1 in the working checkout: 1.0 rebuilt (final DEF
+       c1d82825f3a4) and signed OPEN on the mutant row (25 of 30, record
+       26 of 26), own checks of both releases passed; stopped by hand in
+       the sign-off of 1.1
+     - +0.237 (1.0, sign-off)
+     - 0
+     - +0.097 (1.0, sign-off)
+     -
+     - 0 (sign-off, 1.0)
+     - 1.782
+     - README, section Release 1.1
    * - g1
      - release 2.0 at 90a1873
      - global route of layout r8 with 100 congestion iterations in place of

@@ -273,8 +273,15 @@ and runs that commit's `make signoff` there with the same THREADS. That
 builds and signs release 1.0 first and then the ECO of release 1.1 on its
 routed database (147 minutes in run f8), and the logs stay in that tree.
 Release 1.0 alone can also be built from commit 7694e5b with `make signoff`
-(79 minutes in run f6). The target itself was tried only as a dry run
-(scripts README, section ECO on the routed database).
+(79 minutes in run f6). Run r11 ran `make release-1.1` in the working
+checkout from 18:09 UTC on 2026-12-24. It rebuilt release 1.0 (final DEF
+c1d82825f3a4, as in runs f6 and f8), wrote and read both hand-offs, passed
+every own check of both releases, and the sign-off of release 1.0 ended
+`SIGNOFF OPEN bmr (not signed off): 28 passed; open: mutants` (25 of 30,
+record check 26 of 26). It was stopped by hand at 20:00 in the sign-off of
+release 1.1, after 14 of its checks had passed and its mutant check had
+caught 25 of 30 as before, to end the session; that sign-off did not
+finish.
 
 ## Using the repository
 
