@@ -73,3 +73,8 @@ equivalence_in = EQCHECK_WORK=$(1) RTL_FILES="$(2)" $(call equivalence,$(3),$(4)
 
 # netlist $(3) against netlist $(2), register by register, in work folder $(1)
 netlist_equivalence_in = EQCHECK_WORK=$(1) EQCHECK_THREADS=$(THREADS) tools/eqcheck_netlists.sh $(2) $(3)
+
+# versions of synthesis and the router as they print them, against the
+# record of the release 2.0 run in base_versions.txt; written to $(1)
+tool_versions_check = { $(GATESYN) --version | head -1; $(LAYPNR) --version | head -1; } > $(1) && \
+	grep -v '^\#' tools/base_versions.txt | diff - $(1)
