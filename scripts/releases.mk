@@ -18,3 +18,53 @@ release-tree:
 release-1.1: release-tree
 	mkdir -p $(dir $(RELEASE_LOG))
 	$(MAKE) --no-print-directory -C $(RELEASE_TREE) signoff THREADS=$(THREADS) 2>&1 | tee $(RELEASE_LOG)
+
+# Release 2.0 is commit c6f7e23, the head at its landing: its rtl/, flow/,
+# constraints/ and signoff/ are those of commit 90a1873, which run f10 built
+# and signed, and the commits between them change records and docs only.
+# It is the base of release 2.1, rebuilt in a detached work tree of that
+# commit with the synthesis and router versions, kit and thread count of
+# run f10; the build stops if any of them, or the final DEF, differs from
+# the record.
+BASE_COMMIT := c6f7e23
+BASE_TREE := build/releases/$(BASE_COMMIT)
+BASE_BUILD := $(BASE_TREE)/build/bmr
+BASE_RESULTS := $(BASE_BUILD)/layout/results/ihp-sg13g2/bmr/base
+BASE_THREADS := 4
+BASE_DEF_SHA256 := a002025a3854ba33d883e134355db8b9d3dce6f532389d806bae77930a522c6f
+BASE_CHECKS := build/base
+
+.PHONY: base base-tree base-record release-2.0
+
+# the tree is kept while it stands at the commit, so that its build folder
+# serves again; anything else there goes first
+base-tree:
+	@if [ "$$(git -C $(BASE_TREE) rev-parse --short=7 HEAD 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+		git worktree remove --force $(BASE_TREE) 2>/dev/null || rm -rf $(BASE_TREE); \
+		git worktree prune; mkdir -p $(dir $(BASE_TREE)); \
+		git worktree add --detach $(BASE_TREE) $(BASE_COMMIT); \
+	fi
+	@test -z "$$(git -C $(BASE_TREE) status --porcelain --untracked-files=no)" || \
+		{ echo "BASE FAIL: the work tree $(BASE_TREE) has changes"; exit 1; }
+
+# tools, kit and thread count first, then the build, then its checksum
+base-record:
+	mkdir -p $(BASE_CHECKS)
+	@$(call tool_versions_check,$(BASE_CHECKS)/versions.txt) || \
+		{ echo "BASE FAIL: the tool versions differ from tools/base_versions.txt"; exit 1; }
+	@scripts/kit_digest.sh > $(BASE_CHECKS)/kit.sha256 && diff base/kit.sha256 $(BASE_CHECKS)/kit.sha256 || \
+		{ echo "BASE FAIL: the kit differs from base/kit.sha256"; exit 1; }
+	@test "$(THREADS)" = "$(BASE_THREADS)" || \
+		{ echo "BASE FAIL: THREADS is $(THREADS), and the base is built with $(BASE_THREADS)"; exit 1; }
+	@echo "BASE RECORD PASS: tools, kit and THREADS $(BASE_THREADS) as in run f10"
+
+base: base-tree base-record
+	$(MAKE) --no-print-directory -C $(BASE_TREE) final THREADS=$(BASE_THREADS)
+	@echo "$(BASE_DEF_SHA256)  $(BASE_BUILD)/final.def" | sha256sum -c --quiet - || \
+		{ echo "BASE FAIL: the final DEF of the rebuilt release 2.0 differs from run f10's"; exit 1; }
+	@echo "BASE PASS: final DEF $(BASE_DEF_SHA256) as in run f10"
+
+# release 2.0 in full (layout, own checks, hand-off and sign-off), in the
+# same tree, with its log there
+release-2.0: base-tree base-record
+	$(MAKE) --no-print-directory -C $(BASE_TREE) signoff THREADS=$(BASE_THREADS) 2>&1 | tee $(BASE_TREE)/build/release.log

@@ -9,7 +9,7 @@ current A-line by it. It is one flat block in IHP SG13G2 with 16 SRAM macros,
 clocked at 160 MHz at the slow corner (1.08 V, 125 C), on an L-shaped outline
 around the FFT engine.
 
-The head of the repository builds release 2.0, a new base layout placed and
+Release 2.0 is commit c6f7e23. The head of the repository builds release 2.0, a new base layout placed and
 routed from scratch with the function of release 1.1 (a checkerboard pass in
 the memory BIST), 63 clusters of spare cells and 2,099 pF of decaps, at
 release 1.0's outline, pins, supply taps and straps (section Release 2.0).
@@ -266,8 +266,15 @@ Open for release 1.1, besides those of 1.0:
 | nets rerouted | at most 4,380 | 4,210 |
 | ports, pins, pin order, outline | unchanged | unchanged |
 
-To build each release: release 2.0 is built and signed at the head with
-`make signoff`. Releases 1.0 and 1.1 are rebuilt with `make release-1.1`,
+To build each release: release 2.0 is commit c6f7e23, the head at its
+landing (its build inputs are those of commit 90a1873, which run f10 built
+and signed; the commits between change records and docs only). `make
+release-2.0` makes a detached work tree of c6f7e23 under `build/releases/`
+and runs its `make signoff` there, after checking that synthesis, the router
+(tools/base_versions.txt) and the kit (base/kit.sha256) are those of run
+f10 and that THREADS is 4, as in f10. `make base` builds the same tree to
+the GDS only and stops unless its final DEF has f10's checksum
+(a002025a3854...); that is the start of the release 2.1 ECO. Releases 1.0 and 1.1 are rebuilt with `make release-1.1`,
 which makes a detached work tree of commit 5851abb under `build/releases/`
 and runs that commit's `make signoff` there with the same THREADS. That
 builds and signs release 1.0 first and then the ECO of release 1.1 on its
