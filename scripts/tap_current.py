@@ -12,11 +12,12 @@ CONFIG = Path(__file__).resolve().parent.parent / "signoff" / "bmr.toml"
 NETS = ("VDD", "VSS")
 
 # The sign-off feeds each net through a square box around every tap, as wide
-# as the strap that the tap lands on.
+# as the strap that the tap lands on, and holds every node of the tap's layer
+# inside the box at the supply.
 BOX_SIDE_UM = {"TopMetal1": 4.0, "TopMetal2": 5.0}
 
-# The taps of a net carry the whole block's current, so their sum may differ
-# from power over supply only by the solver's rounding.
+# The report's power includes the decaps' leakage, which the IR analysis does
+# not load (0.07% of the current on layout r8).
 SUM_TOLERANCE = 0.005
 
 
@@ -93,23 +94,28 @@ def read_power(path):
     return milliwatts
 
 
-# A tap's current is what crosses the edge of its box. The file gives
-# magnitudes only, which is enough here: next to an ideal source every
-# segment carries current away from it (VDD) or towards it (VSS).
+# A tap's current is the sum over the segments that leave its source nodes,
+# vias included. The box edge is not used, because a via stack from the tap
+# node can feed cells inside the box, whose current then never crosses it.
+# Magnitudes are enough: a source node holds the net's extreme voltage, so
+# every segment carries current away from it (VDD) or towards it (VSS).
 def tap_current(segments, layer, x, y):
     half = BOX_SIDE_UM[layer] / 2 + 1e-6
 
-    def inside(px, py):
-        return abs(px - x) <= half and abs(py - y) <= half
+    def is_source(node_layer, px, py):
+        return node_layer == layer and abs(px - x) <= half and abs(py - y) <= half
 
-    crossing = 0.0
-    nodes = 0
+    current = 0.0
+    nodes = set()
     for layer0, x0, y0, layer1, x1, y1, amperes in segments:
-        first, second = inside(x0, y0), inside(x1, y1)
-        nodes += (first and layer0 == layer) + (second and layer1 == layer)
+        first, second = is_source(layer0, x0, y0), is_source(layer1, x1, y1)
+        if first:
+            nodes.add((x0, y0))
+        if second:
+            nodes.add((x1, y1))
         if first != second:
-            crossing += amperes
-    return crossing, nodes
+            current += amperes
+    return current, len(nodes)
 
 
 def main():
