@@ -78,3 +78,8 @@ netlist_equivalence_in = EQCHECK_WORK=$(1) EQCHECK_THREADS=$(THREADS) tools/eqch
 # record of the release 2.0 run in base_versions.txt; written to $(1)
 tool_versions_check = { $(GATESYN) --version | head -1; $(LAYPNR) --version | head -1; } > $(1) && \
 	grep -v '^\#' tools/base_versions.txt | diff - $(1)
+
+# slack of every endpoint of layout $(1) at corner $(2) in mode $(3), on
+# wires extracted as for the stage reports, into file $(4)
+endpoint_slack = STAGE_LAYOUT=$(1) CORNER=$(2) MODE=$(3) SLACK_FILE=$(4) EXTRACT_ARGS=-for_timing \
+	$(LAYPNR) -threads $(THREADS) -exit flow/endpoint_slack.tcl > $(4:.txt=.log) 2>&1
