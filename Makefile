@@ -53,7 +53,7 @@ ci:
 
 CI_LATER := layout-signoff reset-hold-check floorplan-check gating-check x-check scan-check \
 	route-check power-check clock-check final-equivalence final-checks utilization-check power-taps-check \
-	fault-checks pin-check spare-check endpoint-check
+	fault-checks pin-check spare-check endpoint-check eco-wire-check
 ci-checks: bench-check final model-check $(CI_LATER)
 
 # The mutant check's analysis of a survivor stops at a fixed limit of CPU

@@ -75,3 +75,14 @@ endpoint-check: $(foreach run,$(ENDPOINT_RUNS),$(ENDPOINTS)/base_$(run).txt $(EN
 		$(foreach run,$(filter slow_%,$(ENDPOINT_RUNS)),--min-slack $(run) $(SETUP_FLOOR_NS)) \
 		$(foreach run,$(filter fast_%,$(ENDPOINT_RUNS)),--min-slack $(run) $(HOLD_FLOOR_NS)) \
 		--report $(ENDPOINTS)/loss.txt
+
+# new wires against the lane band and the read-register strips
+.PHONY: eco-wire-check
+eco-wire-check: $(BUILD)/final.def
+	mkdir -p $(ECO_REPORTS)
+	python3 scripts/eco_wires.py --base $(BASE_BUILD)/final.def --def $(BUILD)/final.def \
+		--touched $(ECO_REPORTS)/route/nets_rerouted.txt --report $(ECO_REPORTS)/wires.txt
+
+$(PICTURES)/spares.png: $(BUILD)/final.def $(BUILD)/spares.csv scripts/spare_picture.py
+	mkdir -p $(@D)
+	python3 scripts/spare_picture.py $(BUILD)/final.def $(BUILD)/spares.csv $@ --nets $(ECO_REPORTS)/route/nets_rerouted.txt
