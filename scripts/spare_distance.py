@@ -148,15 +148,20 @@ def parse_component(tokens):
 def read_spares(path):
     with open(path, newline="") as handle:
         rows = list(csv.reader(handle))
-    if not rows or [column.strip() for column in rows[0]] != HEADER:
-        raise InputError(f"{path}: header is not '{','.join(HEADER)}'")
+    header = [column.strip() for column in rows[0]] if rows else []
+    # a change's list marks the spares that it used in a last column
+    if header not in (HEADER, HEADER + ["used"]):
+        raise InputError(f"{path}: header is not '{','.join(HEADER)}' with or without 'used'")
     spares = []
     seen = set()
     for number, row in enumerate(rows[1:], 2):
         if not row:
             continue
-        if len(row) != len(HEADER):
-            raise InputError(f"{path} line {number}: {len(row)} fields, {len(HEADER)} expected")
+        if len(row) != len(header):
+            raise InputError(f"{path} line {number}: {len(row)} fields, {len(header)} expected")
+        used = len(header) > len(HEADER) and row[len(HEADER)].strip()
+        if used not in (False, "yes", "no"):
+            raise InputError(f"{path} line {number}: used is '{used}', not yes or no")
         instance, cell, cluster = (value.strip() for value in row[:3])
         try:
             x, y = float(row[3]), float(row[4])
@@ -167,7 +172,7 @@ def read_spares(path):
         if instance in seen:
             raise InputError(f"{path} line {number}: instance {instance} listed twice")
         seen.add(instance)
-        spares.append({"instance": instance, "cell": cell, "cluster": cluster, "x": x, "y": y})
+        spares.append({"instance": instance, "cell": cell, "cluster": cluster, "x": x, "y": y, "used": used == "yes"})
     if not spares:
         raise InputError(f"{path}: no spare cells")
     return spares
@@ -223,6 +228,8 @@ def main():
                     problems.append(f"spare {spare['instance']} is at ({x:.3f}, {y:.3f}) in the DEF, "
                                     f"({spare['x']:.3f}, {spare['y']:.3f}) in the list")
                     continue
+            if spare["used"]:
+                continue
             width, height = footprint(sizes, spare["cell"], orientation)
             box = clusters.setdefault(spare["cluster"], [math.inf, math.inf, -math.inf, -math.inf, 0])
             box[0] = min(box[0], spare["x"])
