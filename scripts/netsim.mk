@@ -7,7 +7,7 @@ FINAL_LOGS ?= $(CHECK_LOGS)/final
 FINAL_TIMEOUT ?= 30m
 BENCH_FILES := rtl/bmr_pkg.sv tb/bmr_ref_pkg.sv tb/bmr_tb.sv
 
-final-checks: final-x-check final-scan-check bist-check idcode-check fault-checks
+final-checks: final-x-check final-scan-check scan-capture-check bist-check idcode-check fault-checks
 
 # the flow leaves the fill and antenna cells out of this netlist
 $(BUILD)/final.v: $(BUILD)/final.gds
@@ -71,4 +71,20 @@ netlist-fault-check: $(FINAL_NETLIST)
 		timeout $(FINAL_TIMEOUT) $(call simulate_netlist,bmr_tb --top bist_fault_probe,$(BENCH_FILES) $(FAULT_PROBE),$(FINAL_NETLIST),-DNETLIST +test=$$run +seed=$(SEED)) \
 			> $$log 2>&1 || { tail -5 $$log; echo "FAULT CHECK FAIL: $$run on $(FINAL_NETLIST)"; exit 1; }; \
 		$(call fault_verdict,$$log,$$run on $(FINAL_NETLIST)); \
+	done
+
+# The flag's chain position captures the output handshake in one capture
+# cycle, loaded with out_tvalid set. Positions come from tracing the chains.
+CAPTURE_VALID ?= u_egress.out_tvalid$$_DFFE_PP0P_
+CAPTURE_FLAG ?= spare_00_sdfrbp_1_a1
+.PHONY: scan-capture-check
+scan-capture-check: $(FINAL_NETLIST)
+	mkdir -p $(FINAL_LOGS)
+	python3 scripts/scan_chains.py $(FINAL_NETLIST) 'tvalid=$(CAPTURE_VALID)' 'flag=$(CAPTURE_FLAG)' \
+		--order $(FINAL_LOGS)/scan_chains.txt --models $(NETLIST_MODELS) > $(FINAL_LOGS)/scan_capture.args
+	set -e; for ready in 0 1; do \
+		log=$(FINAL_LOGS)/scan_capture_$$ready.log; \
+		timeout $(FINAL_TIMEOUT) $(call simulate_netlist,scan_capture_tb,tb/scan_capture_tb.sv,$(FINAL_NETLIST),$$(cat $(FINAL_LOGS)/scan_capture.args) +out_tready=$$ready) \
+			> $$log 2>&1 || { tail -5 $$log; echo "SCAN CAPTURE FAIL: out_tready $$ready"; exit 1; }; \
+		$(call verdict,$$log,SCAN CAPTURE PASS,SCAN CAPTURE FAIL) || exit 1; \
 	done
