@@ -200,6 +200,9 @@ The framing rule is given in the specification: 256 beats make an A-line,
 whatever TLAST says. A TLAST error sets the pair's framing flag and a sticky
 bit in ERROR.
 
+Every clk cycle in which out_tvalid is high and out_tready low sets the
+sticky output-held bit in ERROR (bit 2).
+
 Output pairs leave in the order in which they were admitted. With out_tready
 always high and the units idle, the first output beat of a pair follows its
 last input beat by at most 1,450 + 256 (P - 3) cycles, where P = ceil(24 /
@@ -253,7 +256,8 @@ rise of reg_ack.
      - ERROR
      - read, write 1 to clear
      - 0x00000000
-     - 0 current framing error, 1 reference framing error
+     - 0 current framing error, 1 reference framing error, 2 output held
+       (out_tvalid high and out_tready low in some clk cycle)
    * - 0x04
      - PAIR_COUNT
      - read
@@ -272,7 +276,7 @@ rise of reg_ack.
    * - 0x07
      - VERSION
      - read
-     - 0x424D0200
+     - 0x424D0201
      - fixed word that identifies the release (see Releases)
 
 Bits that a register does not list read 0 and ignore writes. Addresses 0x08
@@ -296,8 +300,9 @@ Concurrent requests
        uses the new value, one that entered before reg_req rose the old one,
        and one in between either. Every later pair of a pair that took the
        new value takes it too. The record's mode field shows the mode taken.
-   * - ERROR cleared in the cycle that a framing error is found
-     - The new error wins: the bit stays set.
+   * - ERROR cleared in the cycle that a framing error is found or an
+       output beat is held
+     - The new event wins: the bit stays set.
    * - PAIR_COUNT or LAST_RECORD read as a pair ends
      - Both change together on the clock edge after the one where the last
        output beat transfers. A read returns the values before or after that
@@ -362,7 +367,7 @@ Other codes select the bypass register. The block has no board-level pins, so
 EXTEST and SAMPLE/PRELOAD select the bypass register and the chip's boundary
 register is left to the pad ring.
 
-The identification register reads 0x3B3E1001: version 0x3 in 31:28, part
+The identification register reads 0x4B3E1001: version 0x4 in 31:28, part
 number 0xB3E1 in 27:12, manufacturer field 0 in 11:1, and 1 in bit 0. The
 manufacturer field is set at chip integration through the ``IDCODE``
 parameter of ``bmr``.
@@ -370,17 +375,19 @@ parameter of ``bmr``.
 Releases
 --------
 
-This description is of release 2.0. Release 1.1 has the same function and
-differs only in its identification values and scan chain lengths.
+This description is of release 2.1. Release 2.0 has no output-held bit
+(ERROR bit 2 reads 0 and ignores writes) and differs otherwise only in its
+identification values. Release 1.1 has the function of release 2.0 and
+differs from it only in its identification values and scan chain lengths.
 Release 1.0 runs the memory BIST on solid words only, so a run takes 5,123
 clk cycles against 10,244 and misses a bridge between neighbouring bits of
 a word. The March sequence and the run lengths are given in the Test
 section of the specification. In every release the ports, their timing,
-the modes and clocks, the registers other than VERSION and the TAP
-instructions are the same, and so is every outcome in the table of
-concurrent requests. The integration description gives the chain lengths
-of each release. Software can tell the releases apart by the VERSION
-register or the identification register.
+the modes and clocks, the registers other than ERROR and VERSION and the
+TAP instructions are the same, and so is every outcome in the table of
+concurrent requests for the bits that a release has. The integration
+description gives the chain lengths of each release. Software can tell the
+releases apart by the VERSION register or the identification register.
 
 .. list-table:: Release identification
    :header-rows: 1
@@ -397,5 +404,8 @@ register or the identification register.
    * - 2.0
      - 0x424D0200
      - 0x3B3E1001
+   * - 2.1
+     - 0x424D0201
+     - 0x4B3E1001
 
 The identification values are given with the default manufacturer field.

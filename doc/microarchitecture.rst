@@ -387,6 +387,13 @@ synchronized rise of that acknowledge. ``regs`` holds CONTROL, WINDOW, ERROR,
 PAIR_COUNT and LAST_RECORD and reads STATUS and BIST_RESULT from
 ``slot_ctrl`` and ``mbist``.
 
+ERROR is the register ``error`` of three flops. Bits 0 and 1 take the framing
+flags of ``ingest``, and bit 2 takes ``out_held``, which ``bmr`` forms from
+the ports as out_tvalid and not out_tready. That is the complement of the
+load enable of the output register in ``egress`` (``out_load``). Each bit is
+set when its input is high, and cleared by a write of 1 in a cycle in which
+its input is low.
+
 Sequencing decisions
 --------------------
 
@@ -410,9 +417,11 @@ allowed.
 Releases
 --------
 
-This manual is of release 2.0. Release 1.1 has the same RTL apart from its
-VERSION and IDCODE words. In release 1.0 ``mbist`` has no ``background``,
-``din_odd``, ``mismatch_held`` or SETTLE state: it writes ``din`` to every
+This manual is of release 2.1. Release 2.0 has the same RTL apart from
+``error[2]``, ``out_held`` and its VERSION and IDCODE words, and release 1.1
+has the RTL of release 2.0 apart from its VERSION and IDCODE words. In
+release 1.0 ``mbist`` has no ``background``, ``din_odd``,
+``mismatch_held`` or SETTLE state: it writes ``din`` to every
 bit, compares each read with an all-zero or all-one word and takes the
 mismatch bits straight into ``fail``. The spare cells and decap cells of
 release 2.0 are added by the layout and have no module in the RTL.

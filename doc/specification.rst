@@ -11,8 +11,8 @@ with the shifted reference pixels to the angiography stage.
 
 The block is one flat level named ``bmr`` in IHP SG13G2. It runs at 160 MHz
 (6.25 ns) at the slow corner (1.08 V, 125 C), with about 110,000 cells and 16
-SRAM macros. This description is of release 2.0, and the Releases section
-gives how releases 1.0 and 1.1 differ from it.
+SRAM macros. This description is of release 2.1, and the Releases section
+gives how releases 1.0, 1.1 and 2.0 differ from it.
 
 Data flow
 ---------
@@ -404,6 +404,12 @@ The register port and its map are given in the interface description. The
 registers live in the ``clk`` domain. When a slot enters the correlate role
 it takes a copy of the mode and window, and every later role and the record
 of that pair read the slot's copy.
+
+ERROR holds three sticky bits, each cleared by writing 1 to it. Bits 0 and 1
+are the framing bits of the current and reference streams (Stream framing).
+Bit 2, output held, is set in every clk cycle in which out_tvalid is high and
+out_tready is low at the ports. A bit whose event comes in the cycle of its
+clear stays set.
 
 Clocks and resets
 -----------------
@@ -834,6 +840,12 @@ Releases
      - 10,244
      - 0x424D0200
      - 0x3B3E1001
+   * - 2.1
+     - change to the routed layout of 2.0 in the metal layers
+     - as 1.1
+     - 10,244
+     - 0x424D0201
+     - 0x4B3E1001
 
 Release 1.0 runs March C- once, on solid words, and checks each read in two
 stages, from the macro's read register straight into the result. Its BIST
@@ -851,4 +863,39 @@ taps and top straps of release 1.0. It adds the spare clusters and the
 decap cells, which neither earlier release has. Its scan chains also hold
 the spare flops, so their lengths differ from those of both earlier
 releases. The ports, port budgets, modes, clocks, the registers other than
-VERSION and the TAP instructions are the same in all three releases.
+VERSION and the TAP instructions are the same in releases 1.0, 1.1 and 2.0.
+
+Release 2.1 adds the output-held bit of ERROR to release 2.0 and changes
+its identification words. It is made as a change to the routed layout of
+release 2.0 in Metal1 to Metal5 and Via1 to Via4 alone, and its new logic
+is built from cells of the spare clusters.
+
+Changes from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The angiography stage can hold the output stream off. While it does, the
+slot being sent cannot be freed, and once all three slots hold pairs the
+block holds cur_tready low against the FFT engine, which cannot wait because the swept source does
+not pause. Release 2.0 has no register that shows whether the output was
+ever held off, so software cannot tell this cause of a stalled input from
+the others. Release 2.1 records it in ERROR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - ERROR bit 2
+     - reads 0, writes ignored
+     - output held: set in every clk cycle in which out_tvalid is high and
+       out_tready low, cleared by writing 1, 0 after rst_n
+   * - VERSION
+     - 0x424D0200
+     - 0x424D0201
+   * - Identification register
+     - 0x3B3E1001 (version field 3)
+     - 0x4B3E1001 (version field 4)
+
+STATUS, the streams, ERROR bits 0 and 1, every other register, the BIST and
+the TAP instructions are those of release 2.0.

@@ -112,6 +112,7 @@ module bmr #(
   logic        streams_open;
   logic        cur_framing_error;
   logic        ref_framing_error;
+  logic        out_held;
   logic        pair_sent;
   logic [31:0] sent_record;
 
@@ -162,6 +163,7 @@ module bmr #(
     .bist_fail        (bist_fail),
     .cur_framing_error(cur_framing_error),
     .ref_framing_error(ref_framing_error),
+    .out_held         (out_held),
     .pair_sent        (pair_sent),
     .sent_record      (sent_record)
   );
@@ -525,6 +527,9 @@ module bmr #(
     .pair_sent  (pair_sent),
     .sent_record(sent_record)
   );
+
+  // output held off by the sink
+  assign out_held = out_tvalid & ~out_tready;
 
   // test access and memory bist
   tap #(

@@ -24,6 +24,7 @@ module regs
 
   input  logic        cur_framing_error,
   input  logic        ref_framing_error,
+  input  logic        out_held,
 
   input  logic        pair_sent,
   input  logic [31:0] sent_record
@@ -38,22 +39,22 @@ module regs
   localparam logic [5:0] ADDR_BIST_RESULT = 6'h06;
   localparam logic [5:0] ADDR_VERSION = 6'h07;
 
-  logic [1:0]  error;
+  logic [2:0]  error;
   logic [31:0] pair_count;
   logic        pair_count_carry;
   logic [31:0] last_record;
   logic        write;
-  logic [1:0]  error_clear;
+  logic [2:0]  error_clear;
 
   assign write = acc_valid & acc_write;
-  assign error_clear = (write && (acc_addr == ADDR_ERROR)) ? acc_wdata[1:0] : 2'b00;
+  assign error_clear = (write && (acc_addr == ADDR_ERROR)) ? acc_wdata[2:0] : 3'b000;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode <= MODE_FULL;
       first <= 9'd0;
       last <= 9'd511;
-      error <= 2'b00;
+      error <= 3'b000;
       pair_count <= '0;
       pair_count_carry <= 1'b0;
       last_record <= '0;
@@ -66,7 +67,7 @@ module regs
         last <= acc_wdata[24:16];
       end
       // a new error wins over a clear in the same cycle
-      error <= (error & ~error_clear) | {ref_framing_error, cur_framing_error};
+      error <= (error & ~error_clear) | {out_held, ref_framing_error, cur_framing_error};
       // carry into the upper half from a flop, which is safe because pairs
       // are sent at least 512 cycles apart
       pair_count_carry <= &pair_count[15:0];
@@ -83,7 +84,7 @@ module regs
       ADDR_CONTROL: acc_rdata = {30'd0, mode};
       ADDR_WINDOW: acc_rdata = {7'd0, last, 7'd0, first};
       ADDR_STATUS: acc_rdata = {27'd0, streams_open, bist_failed, bist_done, bist_pending | bist_running, in_flight};
-      ADDR_ERROR: acc_rdata = {30'd0, error};
+      ADDR_ERROR: acc_rdata = {29'd0, error};
       ADDR_PAIR_COUNT: acc_rdata = pair_count;
       ADDR_LAST_RECORD: acc_rdata = last_record;
       ADDR_BIST_RESULT: acc_rdata = {15'd0, bist_done, bist_fail};

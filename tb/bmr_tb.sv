@@ -15,8 +15,8 @@ module bmr_tb;
   localparam int MAX_CASES = 96;
   localparam int MAX_WORDS = 1 + MAX_CASES * 1026;
   localparam bit [255:0] TLAST_GOOD = {1'b1, 255'd0};
-  localparam bit [31:0] IDCODE_VALUE = 32'h3B3E_1001;
-  localparam bit [31:0] VERSION_VALUE = 32'h424D_0200;
+  localparam bit [31:0] IDCODE_VALUE = 32'h4B3E_1001;
+  localparam bit [31:0] VERSION_VALUE = 32'h424D_0201;
   localparam int BIST_CYCLES = 10244;
   localparam realtime NEVER = 1.0e18;
 
@@ -171,7 +171,7 @@ module bmr_tb;
   int out_next, out_beat;
   int pairs_sent;
   bit [31:0] last_record;
-  bit [1:0] error_expect;
+  bit [2:0] error_expect;
   beats_t expect_beats;
   bit [31:0] expect_record;
 
@@ -179,6 +179,9 @@ module bmr_tb;
   bit stream_hold[2];
   int ready_pct;
   bit ready_low;
+  longint hold_cycle;
+  int held_beats;
+  longint held_last;
   bit checks_on;
   bit core_reset_seen;
 
@@ -227,6 +230,9 @@ module bmr_tb;
     core_reset_seen = 0;
     ready_pct = 100;
     ready_low = 0;
+    hold_cycle = -1;
+    held_beats = 0;
+    held_last = -1;
     out_valid_q = 0;
     out_ready_q = 0;
     out_last_q = 0;
@@ -374,6 +380,11 @@ module bmr_tb;
             (out_tvalid !== 1'b1 || out_tdata !== out_data_q || out_tuser !== out_user_q || out_tlast !== out_last_q))
           fail("output stream changed while out_tready was low");
         if (out_tvalid === 1'b1 && !pair_waiting()) fail("out_tvalid high with no filled pair waiting");
+        if (out_tvalid === 1'b1 && out_tready === 1'b0) begin
+          error_expect[2] = 1;
+          held_beats++;
+          held_last = cycle;
+        end
         for (int s = 0; s < 2; s++)
           if (valid[s] && ready[s]) input_beat(s);
         if (out_tvalid === 1'b1 && out_tready === 1'b1) output_beat();
@@ -422,6 +433,7 @@ module bmr_tb;
       end
     end
     out_tready = !ready_low && chance(RNG_MISC, ready_pct);
+    if (cycle + 1 == hold_cycle) out_tready = 0;
   endfunction
 
   initial begin : stream_engine
@@ -1381,6 +1393,8 @@ module bmr_tb;
     gap_pct[1] = 0;
     ready_pct = 100;
     check_counters("stalls");
+    if (!error_expect[2]) fail("no output beat was held off in the stalls");
+    reg_expect(REG_ERROR, {29'd0, error_expect});
   endtask
 
   bit writer_stop;
@@ -1486,6 +1500,7 @@ module bmr_tb;
     wait_idle(INTERVAL_LIMIT + 3000, "last pair");
     check_counters("regs");
     reg_expect(REG_ERROR, 32'h0);
+    test_output_held();
   endtask
 
   task automatic test_hist();
@@ -1577,15 +1592,15 @@ module bmr_tb;
     check_counters("lags");
   endtask
 
-  task automatic expect_error_bits(bit [1:0] bits);
-    reg_expect(REG_ERROR, {30'd0, bits});
+  task automatic expect_error_bits(bit [2:0] bits);
+    reg_expect(REG_ERROR, {29'd0, bits});
     if (error_expect !== bits) fail($sformatf("bench expected ERROR %b, test expects %b", error_expect, bits));
   endtask
 
   task automatic clear_errors();
     reg_write_word(REG_ERROR, 32'h3);
-    error_expect = 0;
-    reg_expect(REG_ERROR, 32'h0);
+    error_expect[1:0] = 0;
+    reg_expect(REG_ERROR, {29'd0, error_expect});
   endtask
 
   task automatic test_framing();
@@ -1593,15 +1608,15 @@ module bmr_tb;
     random_oct_pair(0);
     id = made;
     wait_idle(INTERVAL_LIMIT + 3000, "clean pair");
-    expect_error_bits(2'b00);
+    expect_error_bits(3'b000);
 
     // early on the current stream
     random_oct_pair(0);
     id = made;
     tlast_pattern[0][id % HELD][100] = 1;
     wait_idle(INTERVAL_LIMIT + 3000, "early current TLAST");
-    expect_error_bits(2'b01);
-    expect_error_bits(2'b01);
+    expect_error_bits(3'b001);
+    expect_error_bits(3'b001);
     clear_errors();
 
     // missing on the reference stream
@@ -1609,7 +1624,7 @@ module bmr_tb;
     id = made;
     tlast_pattern[1][id % HELD] = 0;
     wait_idle(INTERVAL_LIMIT + 3000, "missing reference TLAST");
-    expect_error_bits(2'b10);
+    expect_error_bits(3'b010);
     clear_errors();
 
     // late on each stream: beat 0 of the next line instead of beat 255
@@ -1626,7 +1641,7 @@ module bmr_tb;
     id = made;
     tlast_pattern[1][id % HELD][0] = 1;
     wait_idle(4 * INTERVAL_LIMIT + 3000, "late TLAST");
-    expect_error_bits(2'b11);
+    expect_error_bits(3'b011);
     clear_errors();
 
     // early on the reference, TLAST on every current beat, missing on the current
@@ -1642,7 +1657,7 @@ module bmr_tb;
     tlast_pattern[1][id % HELD][254] = 1;
     for (int i = 0; i < 2; i++) random_oct_pair(0);
     wait_idle(5 * INTERVAL_LIMIT + 3000, "mixed TLAST errors");
-    expect_error_bits(2'b11);
+    expect_error_bits(3'b011);
     clear_errors();
 
     // one stream far ahead of the other
@@ -1664,8 +1679,202 @@ module bmr_tb;
     for (int i = 0; i < 2; i++) random_oct_pair(0);
     wait_idle(2 * INTERVAL_LIMIT + 6000, "reference lagging");
     gap_pct[1] = 0;
-    expect_error_bits(2'b00);
+    expect_error_bits(3'b000);
     check_counters("framing");
+  endtask
+
+  // held output beats and ERROR bit 2
+  localparam int HOLD_OFFSETS = 8;
+
+  function automatic void report_check(string what, bit ok, string detail);
+    if (ok) begin
+      $display("CHECK %s: pass", what);
+    end else begin
+      $display("CHECK %s: FAIL", what);
+      fail($sformatf("%s: %s", what, detail));
+    end
+  endfunction
+
+  // with at least two pairs queued behind the output, a beat is offered in most cycles
+  task automatic keep_output_busy();
+    while (queued - out_next < 3) random_oct_pair(0);
+  endtask
+
+  task automatic wait_beat_offered(string what);
+    longint deadline = cycle + LATENCY_LIMIT + 2000;
+    while (out_tvalid !== 1'b1 && cycle < deadline) @(edge_done);
+    if (out_tvalid !== 1'b1) fail($sformatf("%s: no output beat offered", what));
+  endtask
+
+  // out_tready low for one cycle, in the next cycle in which out_tvalid is high
+  task automatic hold_one_beat(string what);
+    int held_before = held_beats;
+    longint deadline = cycle + LATENCY_LIMIT + 2000;
+    while (held_beats == held_before && cycle < deadline) begin
+      hold_cycle = cycle + 1;
+      @(edge_done);
+    end
+    hold_cycle = -1;
+    if (held_beats != held_before + 1)
+      fail($sformatf("%s: %0d beats held off, expected one", what, held_beats - held_before));
+  endtask
+
+  // written only while no error can arrive, so that the bench's copy of ERROR stays exact
+  task automatic write_error(bit [31:0] value);
+    reg_write_word(REG_ERROR, value);
+    error_expect &= ~value[2:0];
+  endtask
+
+  task automatic expect_error(string what, bit [2:0] bits);
+    bit [31:0] data;
+    reg_read_word(REG_ERROR, data);
+    report_check(what, data === {29'd0, bits} && error_expect === bits,
+                 $sformatf("ERROR reads %h, expected %h (bench %b)", data, bits, error_expect));
+  endtask
+
+  // An ERROR access with out_tready low at one clk edge, counted from the first edge after reg_req rises.
+  // held tells whether out_tvalid was high at that edge.
+  task automatic error_access_held(input bit write, input bit [31:0] wdata, input int offset,
+                                   output bit [31:0] rdata, output bit held);
+    bit done;
+    held = 0;
+    fork
+      reg_access(write, REG_ERROR, wdata, rdata, done);
+      begin
+        longint planned;
+        int held_before;
+        @(posedge reg_req);
+        @(edge_done);
+        planned = cycle + offset;
+        held_before = held_beats;
+        hold_cycle = planned;
+        while (cycle < planned) @(edge_done);
+        hold_cycle = -1;
+        held = held_beats == held_before + 1 && held_last == planned;
+      end
+    join
+    if (!done) fail($sformatf("ERROR %s did not complete", write ? "write" : "read"));
+  endtask
+
+  task automatic test_output_held();
+    bit [31:0] data;
+    bit [63:0] value;
+    bit read_bit[HOLD_OFFSETS + 1], clear_bit[HOLD_OFFSETS + 1];
+    int edge_at;
+    bit ok, held_ok;
+
+    // identification words
+    reg_read_word(REG_VERSION, data);
+    report_check($sformatf("VERSION reads %h", VERSION_VALUE), data === VERSION_VALUE,
+                 $sformatf("VERSION reads %h", data));
+    tck_on = 1;
+    tap_sync();
+    tap_reset_by_tms();
+    tap_checks = 1;
+    tap_dr_scan(32, 0, value);
+    report_check($sformatf("IDCODE reads %h through the TAP", IDCODE_VALUE), value[31:0] === IDCODE_VALUE,
+                 $sformatf("IDCODE reads %h", value[31:0]));
+
+    // one held beat, then traffic, reads and writes that must keep it
+    expect_error("ERROR reads 0 after the power-on reset", 3'b000);
+    keep_output_busy();
+    hold_one_beat("first held beat");
+    expect_error("one held beat sets bit 2 alone", 3'b100);
+    for (int i = 0; i < 2; i++) random_oct_pair(0);
+    wait_idle(6 * INTERVAL_LIMIT + 4000, "traffic after the held beat");
+    expect_error("bit 2 kept through later traffic", 3'b100);
+    expect_error("bit 2 kept through a read", 3'b100);
+    write_error(32'h0);
+    write_error(32'h3);
+    write_error(32'hFFFF_FFFB);
+    expect_error("bit 2 kept through writes of 0, 3 and fffffffb", 3'b100);
+    write_error(32'h4);
+    expect_error("a write of 1 to bit 2 clears it", 3'b000);
+
+    // beside the framing bits, each set and cleared on its own
+    random_oct_pair(0);
+    tlast_pattern[0][made % HELD][100] = 1;
+    wait_idle(INTERVAL_LIMIT + 3000, "current framing error");
+    expect_error("a current framing error sets bit 0 alone", 3'b001);
+    keep_output_busy();
+    hold_one_beat("held beat beside bit 0");
+    wait_idle(4 * INTERVAL_LIMIT + 3000, "held beat beside bit 0");
+    expect_error("a held beat sets bit 2 beside bit 0", 3'b101);
+    random_oct_pair(0);
+    tlast_pattern[1][made % HELD] = 0;
+    wait_idle(INTERVAL_LIMIT + 3000, "reference framing error");
+    expect_error("a reference framing error sets bit 1 beside bits 0 and 2", 3'b111);
+    write_error(32'h4);
+    expect_error("clearing bit 2 keeps bits 0 and 1", 3'b011);
+    keep_output_busy();
+    hold_one_beat("held beat beside bits 0 and 1");
+    wait_idle(4 * INTERVAL_LIMIT + 3000, "held beat beside bits 0 and 1");
+    expect_error("a held beat sets bit 2 beside bits 0 and 1", 3'b111);
+    write_error(32'h1);
+    expect_error("clearing bit 0 keeps bits 1 and 2", 3'b110);
+    write_error(32'h2);
+    expect_error("clearing bit 1 keeps bit 2", 3'b100);
+    write_error(32'h4);
+    expect_error("bit 2 cleared after the framing bits", 3'b000);
+
+    // A read returns ERROR as it was before the access edge, and a clear takes effect at that edge, so a
+    // beat held before it is read and then cleared, and one held at it or after it survives the clear.
+    for (int offset = 1; offset <= HOLD_OFFSETS; offset++) begin
+      bit [31:0] read_data, cleared, unused;
+      bit seen_read, seen_clear;
+      int attempts = 0;
+      do begin
+        keep_output_busy();
+        wait_beat_offered("held beats around the access edge");
+        reg_write_word(REG_ERROR, 32'h4);
+        error_access_held(0, 0, offset, read_data, seen_read);
+        error_access_held(1, 32'h4, offset, unused, seen_clear);
+        reg_read_word(REG_ERROR, cleared);
+        attempts++;
+      end while (!(seen_read && seen_clear) && attempts < 8);
+      if (!(seen_read && seen_clear)) fail($sformatf("offset %0d: no beat offered to hold off", offset));
+      if (read_data[1:0] !== 2'b00 || cleared[1:0] !== 2'b00)
+        fail($sformatf("offset %0d: framing bits set (%h, %h)", offset, read_data, cleared));
+      read_bit[offset] = read_data[2];
+      clear_bit[offset] = cleared[2];
+      $display("held beat at edge %0d: read %h, after the clear %h", offset, read_data, cleared);
+    end
+    wait_idle(6 * INTERVAL_LIMIT + 4000, "held beats around the access edge");
+    write_error(32'h4);
+    edge_at = 0;
+    for (int offset = HOLD_OFFSETS; offset >= 1; offset--) if (!read_bit[offset]) edge_at = offset;
+    ok = edge_at > 1;
+    for (int offset = 1; offset <= HOLD_OFFSETS; offset++) ok &= read_bit[offset] == (offset < edge_at);
+    report_check("a read sees a beat held before its access edge and not one held at it", ok,
+                 $sformatf("access edge at %0d of %0d", edge_at, HOLD_OFFSETS));
+    if (!ok) edge_at = 1;
+    held_ok = 1;
+    for (int offset = 1; offset < edge_at; offset++) held_ok &= !clear_bit[offset];
+    report_check("a clear removes a beat held before its edge", ok && held_ok,
+                 ok ? "bit 2 survived the clear" : "no access edge found");
+    report_check("a beat held at the edge of a clear wins over the clear", ok && clear_bit[edge_at],
+                 ok ? $sformatf("bit 2 cleared with a beat held at edge %0d", edge_at) : "no access edge found");
+    held_ok = 1;
+    for (int offset = edge_at + 1; offset <= HOLD_OFFSETS; offset++) held_ok &= clear_bit[offset];
+    report_check("a beat held after the edge of a clear sets bit 2 again", ok && held_ok,
+                 ok ? "bit 2 lost after the clear" : "no access edge found");
+
+    // core reset
+    keep_output_busy();
+    hold_one_beat("held beat before the core reset");
+    wait_idle(4 * INTERVAL_LIMIT + 3000, "held beat before the core reset");
+    expect_error("bit 2 set before the core reset", 3'b100);
+    cycles(1);
+    #3;
+    core_reset_assert();
+    #(CORE_RESET_NS);
+    rst_n = 1;
+    cycles(OPEN_LIMIT + 10);
+    expect_error("the core reset clears bit 2", 3'b000);
+    random_oct_pair(0);
+    wait_idle(INTERVAL_LIMIT + 3000, "pair after the core reset");
+    expect_error("bit 2 stays 0 with out_tready high", 3'b000);
+    check_counters("output held");
   endtask
 
   // With faults, the solid pass has found a stuck bit before the core reset, a bridge on port B is found after
@@ -2101,7 +2310,7 @@ module bmr_tb;
     for (int i = 0; i < 2; i++) random_oct_pair(0);
     wait_idle(3 * INTERVAL_LIMIT + 6000, "after all resets");
     check_counters("all resets");
-    reg_expect(REG_ERROR, 32'h0);
+    reg_expect(REG_ERROR, {29'd0, error_expect});
   endtask
 
   task automatic test_vectors();
@@ -2259,7 +2468,7 @@ module bmr_tb;
       "halfload": limit = 400e3;
       "idle": limit = 100e3;
       "stalls": limit = 900e3;
-      "regs": limit = 900e3;
+      "regs": limit = 1500e3;
       "hist": limit = 900e3;
       "lags": limit = 900e3;
       "framing": limit = 900e3;
