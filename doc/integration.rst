@@ -90,7 +90,8 @@ Hand-off views
 handoff-read`` reads each of them as a top would (scripts README). Each
 Liberty view is written in a session of its own, so that no corner takes
 another's delays, and every view is timed on the wires of ``bmr.spef``. The
-views of layout r8 were written and read in run h3 and again in run f10.
+views of layout r8 were written and read in run h3 and again in run f10,
+and with the corrected checks below in run h4.
 The readings of this section are those of layout r8, with release 1.0's
 (layout r7, run h1) beside them where they are given.
 
@@ -214,21 +215,89 @@ than those of release 1.0.
      - 0.532, 0.588
      - 0.367, 0.405
 
-Read this way, the views of layout r8 gave the worst slack over all ports
-of the block's flat timing within 0.001 ns at every corner in mode func, and
-the worst slack of each interface within 0.002 ns in modes func and shift,
-with two exceptions (runs h3 and f10; release 1.0 within 0.005 ns, run h1).
-The test access input hold reads 0.016 to 0.038 ns lower in the views,
-which errs on the safe side. The register port inputs and the resets read
-higher. The block bounds their paths without clock latency, while an arc of
-the view holds the clock insertion, so the views are optimistic there by
-about the insertion delay (1.80 ns for the register port and 1.75 ns for
-the resets at the slow corner in mode func, 0.80 and 0.78 ns at the fast
-one), and the top keeps the block's bounds on them (Constraints at the
-top). The fast view's
-stream outputs have a clock-to-output of 1.114 to 1.751 ns against 2.549 to
-4.086 ns in the slow view, each written in a session with one corner
-loaded.
+Read this way, a view may give a port at most 0.020 ns more slack than the
+block's flat timing and at most 0.100 ns less. The view comparison judges
+every row against these bounds: the worst slack over all ports and that of
+each interface, each reset on its own, for setup and hold at the inputs and
+outputs, at the three corners of modes func and shift. The pessimism
+allowed stays under the smallest clock insertion of the block (reg_clk,
+0.118 ns early at the fast corner), so that a view which counts a clock's
+latency twice fails as well.
+
+The block bounds the register port inputs into clk and the three resets by
+a maximum delay without clock latency (Port budgets). The router's model
+writer takes the capturing register's clock latency off every setup and
+recovery check, so the views of release 2.0 (runs h3 and f10) read these
+inputs optimistic by about the insertion delay of the capturing clock. The
+views are now written with the setup and recovery checks of these inputs
+taken from a second model of the same session, written with ideal clocks,
+which counts no latency. Their hold and removal arcs are left as written,
+because the block checks no hold on them. Run h4 wrote the views of layout
+r8 this way and read them, and every row was within the bounds in both
+modes.
+
+.. list-table:: Worst optimism of each interface (ns, slack of the view less that of the block), views of release 2.0 (run h3, read again in run h4) and of run h4
+   :header-rows: 1
+
+   * - Interface
+     - func slow
+     - func typ
+     - func fast
+     - shift slow
+     - shift typ
+     - shift fast
+   * - register port inputs
+     - +1.801, -0.010
+     - +1.156, -0.006
+     - +0.796, -0.003
+     - +1.801, -0.010
+     - +1.156, -0.006
+     - +0.796, -0.003
+   * - rst_n
+     - +1.747, -0.011
+     - +1.128, -0.005
+     - +0.780, -0.003
+     - +1.716, -0.011
+     - +1.113, -0.006
+     - +0.774, -0.004
+   * - reg_rst_n
+     - +0.268, -0.007
+     - +0.173, -0.003
+     - +0.118, -0.002
+     - +0.267, -0.007
+     - +0.172, -0.004
+     - +0.118, -0.001
+   * - trst_n
+     - +0.735, -0.005
+     - +0.461, -0.003
+     - +0.312, -0.002
+     - +0.735, -0.005
+     - +0.461, -0.003
+     - +0.312, -0.002
+   * - every other interface
+     - +0.001, +0.001
+     - +0.001, +0.001
+     - +0.001, +0.001
+     - +0.001, +0.001
+     - +0.001, +0.001
+     - +0.001, +0.001
+
+The register port and reset rows of run h4 read up to 0.011 ns low, because
+a flop's setup and recovery times at an ideal clock edge are a little
+longer than behind the tree. The largest pessimism is the test access input
+hold, 0.038 ns at the slow corner (0.024 ns typical, 0.016 ns fast) in both
+runs. The flat timing removes the reconvergence pessimism of the clock path
+that the reference register ``u_tap.dr[29]`` shares with the capturing
+flop, which a view can't hold.
+
+A top that holds the views of release 2.0 must tighten the block's bounds
+on these inputs by the optimism of the table at each corner, for example
+the register port inputs from reg_clk to clk to 24.449 ns at the slow
+corner and rst_n to 1.378 ns in func.
+
+The fast view's stream outputs have a clock-to-output of 1.114 to 1.751 ns
+against 2.549 to 4.086 ns in the slow view, each written in a session with
+one corner loaded.
 
 Outline
 -------
@@ -854,9 +923,11 @@ constraints must add what the views do not carry:
   the crossings.
 - The mode's case analysis on scan_en and test_mode.
 - For reg_req, reg_write, reg_addr and reg_wdata, the block's bound of
-  26.25 ns from reg_clk and no hold check. The views give these inputs
-  setup and hold arcs to clk, where the block samples them after the
-  synchronized request.
+  26.25 ns from reg_clk and no hold check, and for each reset its bound
+  and no hold check. The views give the register port inputs setup and
+  hold arcs to clk, where the block samples them after the synchronized
+  request. Their setup arcs, like the resets', count no clock latency, as
+  the bounds do, so they hold only under those bounds.
 - For capture, the netlist, SPEF and mode SDC. The views are written in
   modes func (bist has the same constraints) and shift, each with scan_en
   and test_mode held constant.
@@ -1259,6 +1330,7 @@ The other known weaknesses are listed below, each from the run named.
      - not searched (release 1.0)
      - f5
    * - Liberty views
-     - modes func and shift only, and the register port inputs and resets
-       read 1.75 to 1.80 ns optimistic at the slow corner (Hand-off views)
-     - h3, f10
+     - modes func and shift only, and the views of release 2.0 read the
+       register port inputs and resets up to 1.80 ns optimistic at the slow
+       corner, which the views of run h4 no longer do (Hand-off views)
+     - h3, f10, h4

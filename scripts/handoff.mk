@@ -72,10 +72,12 @@ MODE_MODEL_READINGS := $(foreach mode,$(LIBERTY_MODES),$(foreach corner,slow typ
 
 .PHONY: handoff-read
 handoff-read: $(HANDOFF_READ)/lef.txt $(FLAT_READINGS) $(MODEL_READINGS) $(MODE_MODEL_READINGS)
-	python3 scripts/handoff_read/compare.py $(HANDOFF_READ) 2>&1 | tee $(HANDOFF_READ)/compare.log
-	set -e; for mode in $(LIBERTY_MODES); do \
-		python3 scripts/handoff_read/compare.py $(HANDOFF_READ) --mode $$mode 2>&1 | tee $(HANDOFF_READ)/compare_$$mode.log; \
-	done
+	status=0; \
+	python3 scripts/handoff_read/compare.py $(HANDOFF_READ) 2>&1 | tee $(HANDOFF_READ)/compare.log || status=1; \
+	for mode in $(LIBERTY_MODES); do \
+		python3 scripts/handoff_read/compare.py $(HANDOFF_READ) --mode $$mode 2>&1 | tee $(HANDOFF_READ)/compare_$$mode.log || status=1; \
+	done; \
+	exit $$status
 
 $(HANDOFF_READ)/lef.txt: $(HANDOFF)/bmr.lef $(HANDOFF)/bmr.def scripts/handoff_read/lef.tcl
 	mkdir -p $(@D)

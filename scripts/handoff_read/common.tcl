@@ -37,7 +37,9 @@ set ::interfaces {
     register_port {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}
     test_access {tms tdi tdo}
     scan {scan_in* scan_out*}
-    reset {rst_n reg_rst_n trst_n}
+    reset {rst_n}
+    register_reset {reg_rst_n}
+    test_reset {trst_n}
 }
 
 proc data_ports {direction {patterns *}} {
