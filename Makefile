@@ -53,7 +53,7 @@ ci:
 
 CI_LATER := layout-signoff reset-hold-check floorplan-check gating-check x-check scan-check \
 	route-check power-check clock-check final-equivalence final-checks utilization-check power-taps-check \
-	fault-checks pin-check spare-check endpoint-check eco-wire-check
+	fault-checks pin-check spare-check endpoint-check eco-wire-check base-gds-check mask-xor
 ci-checks: bench-check final model-check $(CI_LATER)
 
 # The mutant check's analysis of a survivor stops at a fixed limit of CPU
@@ -158,7 +158,7 @@ $(PICTURES)/layout.png: $(BUILD)/final.def flow/route_pictures.tcl
 
 # every stage from synthesis, the views, the own scripts and the full sign-off
 own-checks: final-checks final-equivalence clock-check utilization-check power-check power-taps-check reset-hold-check \
-	pin-check spare-check fault-checks
+	pin-check spare-check fault-checks endpoint-check eco-wire-check base-gds-check mask-xor
 
 signoff: final handoff handoff-read routed-pictures own-checks
 	signoff run signoff/bmr.toml
@@ -178,5 +178,5 @@ include scripts/releases.mk scripts/eco.mk scripts/netsim.mk scripts/layout_chec
 
 # the final netlist against the RTL, with scan held off
 .PHONY: final-equivalence
-final-equivalence: $(FINAL_NETLIST) $(BUILD)/synth.v
-	$(call final_equivalence,$(FINAL_NETLIST),$(BUILD)/hints)
+final-equivalence: $(FINAL_NETLIST) $(BUILD)/synth.v $(ECO_WORK)/registers.txt
+	REGISTER_MAP=$(ECO_WORK)/registers.txt $(call final_equivalence,$(FINAL_NETLIST),$(BUILD)/hints)

@@ -325,3 +325,80 @@ other findings.
        channel or in the inner corner.
      - ``make spare-check`` on layout r8 (farthest register 195.2 um), seen
        failing on a list with three clusters removed
+
+Review of the release 2.1 plan
+------------------------------
+
+The plan of release 2.1 (the output-held flag and the version words, made
+on the spares of the routed 2.0 database in metal and via layers alone) was
+reviewed in the same way, from the requirements, the plan and the 2.0
+implementation, by reading. Each finding below was accepted and the plan
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A path from the out_tready pin straight to the flag's spare flop
+       misses hold at the fast corner. The pin's minimum input delay is 0 ns
+       against a flop clocked about 0.9 ns late, and a metal-only change can
+       add no delay cell.
+     - high
+     - The held term is the egress unit's buffered load enable (net13436),
+       a 2.0 net that already meets hold. The trial mapping was timed at
+       both corners before the mapping and the goals were fixed.
+     - the sign-off's hold of the flag's D in every mode at the fast corner,
+       +0.219 ns in trial t1 (runs/t21_eco_trial.rst) and in the recorded
+       sign-off (record of run f11)
+   * - M2
+     - Bypassing a changed gate loses the other registers that share its
+       read-mux bit, and the cluster ties carry nearly all the loads that
+       they may, so moved inputs cannot be tied.
+     - medium
+     - Every 2.0 gate stays connected. The new terms follow the old gates'
+       outputs (read bit 2 and bit 0, IDCODE capture bits 28 to 30), as
+       eco/output_held.txt lists them.
+     - the regs, tap and resets bench runs on the final netlist (every
+       register read, ERROR and VERSION included, and the IDCODE read), and
+       the equivalence of the final netlist with the 2.1 RTL
+   * - M3
+     - The equivalence checks pair registers by name, the flag is a spare
+       instance in the final netlist, and 125 unused spare flops exist in
+       one netlist only, so a correct ECO fails.
+     - medium
+     - scripts/eco_map.py writes a register map from the spare list. The
+       equivalence checks rename the spare after the RTL register by that
+       map, and the unused spare flops are declared unobservable.
+     - the equivalence of the final netlist with the 2.1 RTL, and the same
+       check seen failing on a map that names the wrong spare
+   * - M4
+     - The flag's chain position captured a tied 0 in 2.0 and captures a
+       function of the output handshake in 2.1, so 2.0 scan patterns fail a
+       good 2.1 part there, and the scan check only shifted.
+     - medium
+     - The scan capture check shifts in out_tvalid set, captures once and
+       reads the flag's position. The integration manual says that patterns
+       must come from the 2.1 netlist, with out_tready controlled or the
+       position masked.
+     - ``make scan-capture-check`` (chain 2, position 32: 1 with out_tready
+       low, 0 with it high on the 2.1 netlist, 0 on the 2.0 netlist, which
+       fails the check)
+   * - M5
+     - The rebuilt base is checked in the database only, so a change of a
+       cell's layout that leaves its LEF alone passes, and a tool or
+       thread-count change stops the build with no record of why.
+     - high
+     - ``make base`` checks the synthesis and router versions, the kit's
+       digest and THREADS against run f10 before it builds. The rebuilt
+       GDS is compared with a per-layer digest of f10's GDS, and the 2.1
+       GDS is XORed with it on every layer but Metal1 to Metal5 and Via1 to
+       Via4.
+     - ``make base-gds-check`` and ``make mask-xor`` in make signoff and
+       CI, each seen failing once on a bad input (scripts README), and the
+       base build stopping on THREADS 2

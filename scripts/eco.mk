@@ -86,3 +86,16 @@ eco-wire-check: $(BUILD)/final.def
 $(PICTURES)/spares.png: $(BUILD)/final.def $(BUILD)/spares.csv scripts/spare_picture.py
 	mkdir -p $(@D)
 	python3 scripts/spare_picture.py $(BUILD)/final.def $(BUILD)/spares.csv $@ --nets $(ECO_REPORTS)/route/nets_rerouted.txt
+
+# the rebuilt base's GDS against the digest of run f10's, layer by layer,
+# and the ECO's GDS against the rebuilt base on every layer that may not
+# change
+.PHONY: base-gds-check mask-xor
+base-gds-check: | base
+	mkdir -p $(BASE_CHECKS)
+	python3 scripts/gds_digest.py check $(BASE_BUILD)/final.gds base/gds_layers.txt 2>&1 | tee $(BASE_CHECKS)/gds_digest.log
+
+mask-xor: $(BUILD)/final.gds | base
+	mkdir -p $(ECO_REPORTS)
+	python3 scripts/mask_xor.py $(BUILD)/final.gds $(BASE_BUILD)/final.gds --threads 2 \
+		--report $(ECO_REPORTS)/mask_xor.txt --out $(ECO_REPORTS)/mask_xor 2>&1 | tee $(ECO_REPORTS)/mask_xor.log
