@@ -44,6 +44,15 @@ rm -rf "$work/in"
 mkdir -p "$work/in"
 rm -f "$work/report.json" "$work/eqcheck.log" "$work/run.log"
 
+# spares of an ECO renamed after the registers of the golden that they
+# stand for, by the register map of REGISTER_MAP
+if [ -n "${REGISTER_MAP:-}" ]; then
+    [ -f "$REGISTER_MAP" ] || fail "no register map $REGISTER_MAP"
+    python3 scripts/register_map.py "$candidate" "$REGISTER_MAP" "$work/mapped.v" --golden "$golden" \
+        --unobservable "$work/unobservable.txt" || fail "the register map could not be applied"
+    candidate=$work/mapped.v
+fi
+
 # scan_out taken off each netlist's port list; it stays as a wire
 for pair in "$golden:gold.v" "$candidate:net.v"; do
     python3 - "${pair%:*}" "$work/in/${pair##*:}" "$top" <<'PY' || fail "scan_out could not be taken off ${pair%:*}"
@@ -97,6 +106,9 @@ echo "candidate $candidate"
 echo "job $work/job.yaml"
 echo "note: registers paired one to one by name; control_rule is off for the clocks $clocks, so glitches and clock crossings are not checked"
 echo "note: compared with scan_en and test_mode held at 0 and scan_out left out of both netlists"
+if [ -n "${REGISTER_MAP:-}" ]; then
+    echo "note: spares renamed by $REGISTER_MAP; $(wc -l < "$work/unobservable.txt") spare flops left unmatched, which nothing reads"
+fi
 case $status in
     0) echo "PASS netlist equivalence: the candidate equals the golden netlist" ;;
     1) fail "not equivalent (exit 1), see $work/run.log" ;;

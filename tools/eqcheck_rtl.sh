@@ -64,6 +64,15 @@ gatesyn ref --top "$top" "${reference_options[@]}" \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${rtl_files[@]}" \
     > "$work/ref.log" 2>&1 || fail "the reference was not written, see $work/ref.log"
 
+# spares of an ECO renamed after the RTL registers that they stand for, by
+# the register map of REGISTER_MAP
+if [ -n "${REGISTER_MAP:-}" ]; then
+    [ -f "$REGISTER_MAP" ] || fail "no register map $REGISTER_MAP"
+    python3 scripts/register_map.py "$netlist" "$REGISTER_MAP" "$work/mapped.v" \
+        --unobservable "$work/unobservable.txt" || fail "the register map could not be applied"
+    netlist=$work/mapped.v
+fi
+
 if [ "$scan" = 1 ]; then
     python3 - "$netlist" "$work/in/net.v" "$top" <<'EOF' || fail "scan_out could not be taken off the netlist"
 import re, sys
@@ -125,6 +134,9 @@ else
 fi
 
 echo "netlist $netlist"
+if [ -n "${REGISTER_MAP:-}" ]; then
+    echo "note: spares renamed by $REGISTER_MAP; $(wc -l < "$work/unobservable.txt") spare flops left unmatched, which nothing reads"
+fi
 echo "job $work/job.yaml"
 echo "note: control_rule is off for the clocks $clocks, so glitches and clock crossings are not checked"
 if [ "$golden_x" = dont_care ]; then
