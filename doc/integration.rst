@@ -10,12 +10,15 @@ stage. It is a flat hard block in IHP SG13G2 with 16 SRAM macros, clocked at
 engine is placed in the notch of the L, next to the current stream pins.
 
 This manual gives what the chip needs to place, connect, time and finish the
-block. The delivered layout is release 2.0, layout r8, placed and routed
-anew at commit 61eec9b on the RTL of commit 54bbb1d, with the outline, pins,
-supply taps and top straps of release 1.0. Its full sign-off in every mode
-and corner is run f9. Run f10, ``make signoff`` from a clean checkout,
-rebuilt the same layout from the RTL, wrote and read every view of this
-manual and ran the own checks and the full sign-off again.
+block. The delivered layout is release 2.1, layout e2: the routed database
+of release 2.0 (layout r8, rebuilt from commit c6f7e23 and checked against
+the final DEF of its release run f10) with ERROR bit 2 (output held) and new
+version words added on 14 spare cells, in Metal1 to Metal5 and Via1 to
+Via4 alone. Every cell of release 2.0, fill and decaps included, keeps its
+master and its place. Its full sign-off is run f11, and run f12 is ``make
+signoff`` from a clean checkout, which rebuilt the base and the ECO, wrote
+and read every view of this manual and ran the own checks and the full
+sign-off again.
 
 Behaviour at the ports is defined in the interface description and the
 specification. Figures that were measured on release 1.0 (layout r7) and
@@ -24,7 +27,9 @@ not on layout r8 are labelled as release 1.0's where they appear.
 Releases
 --------
 
-Release 2.0 supersedes release 1.1. Both carry the checkerboard pass of the
+Release 2.1 supersedes release 2.0 and is made on its masks below Metal1
+(the changes from release 2.0 follow the table). Release 2.0 supersedes
+release 1.1. Both carry the checkerboard pass of the
 memory BIST, which finds a bridge or a coupling fault between neighbouring
 bits of an SRAM word. Release 1.1 was an ECO on the routed database of
 release 1.0, while release 2.0 is a new layout that adds spare cells and
@@ -40,48 +45,77 @@ Scripts document, section ECO on the routed database).
      - Release 1.0
      - Release 1.1
      - Release 2.0
+     - Release 2.1
    * - layout
      - layout r7
      - ECO on layout r7 (layout e1)
      - layout r8, placed and routed anew
+     - metal-only ECO on layout r8 (layout e2)
    * - outline, pins, supply taps, TopMetal1 and TopMetal2 straps
      - as delivered
      - those of release 1.0 (frozen check of run e1)
      - those of release 1.0 (pin check on the final DEF of layout r8: 351
        pins with 480 shapes, 131 straps)
+     - those of release 2.0 (pin check and frozen check of runs f11 and
+       f12; the GDS is equal to release 2.0's on every layer but Metal1 to
+       Metal5 and Via1 to Via4)
    * - views
      - ``build/handoff/`` (``make handoff``), Liberty of mode func
      - ``build/handoff_eco1/``, Liberty of modes func and shift
      - ``build/handoff/`` (``make handoff``), Liberty of modes func and
        shift, and the spare list ``bmr_spares.csv``
+     - the views of release 2.0, written again from layout e2, and the
+       spare list with a column ``used``
    * - scan chains
      - 8,656 flops, 574 or 575 a clk chain, 37 on reg_clk
      - 8,676 flops, 574 to 579 a clk chain, 37 on reg_clk
      - 8,802 flops with the 126 spare flops, 577 to 590 a clk chain, 37 on
        reg_clk (Test)
+     - those of release 2.0; chain 2, position 32 captures the output-held
+       flag (Test)
    * - BIST run
      - 5,123 clk cycles
      - 10,244 clk cycles
      - 10,244 clk cycles (64.0 us at 160 MHz)
+     - as release 2.0
    * - VERSION register
      - 0x424D0100
      - 0x424D0101
      - 0x424D0200
+     - 0x424D0201
    * - identification register
      - 0x1B3E1001
      - 0x2B3E1001
      - 0x3B3E1001
+     - 0x4B3E1001
+   * - ERROR bit 2 (output held)
+     - none
+     - none
+     - none
+     - set in each clk cycle with out_tvalid high and out_tready low
    * - spare cells
      - none
      - none
      - 63 clusters, 1,260 cells (Spare cells)
+     - 14 used in clusters spare_00, spare_11 and spare_47
    * - decap cells
      - none
      - none
      - 63,571 cells, 2,098.6 pF (Power)
+     - as release 2.0
 
 The test program of release 2.0 must shift 590 bits into the longest chain,
 and its BIST wait must allow for the two passes.
+
+For the chip, release 2.1 changes the register map and the version words
+only. ERROR bit 2 reads 1 once the angiography stage has held the output
+stream off (out_tvalid high with out_tready low at a clk edge), and it is
+cleared by writing 1 to it, like bits 0 and 1. VERSION reads 0x424D0201 and
+the identification register 0x4B3E1001. Nothing changes at the pins, the
+supply taps, the straps or the outline, and the port budgets, clocks, modes
+and TAP instructions are those of release 2.0. The views are written again
+from layout e2, since the netlist and the parasitics changed. Scan patterns
+must be generated from the 2.1 netlist (Test).
 
 Hand-off views
 --------------
@@ -549,21 +583,38 @@ package (the specification's Decoupling section). No dynamic drop analysis
 was run.
 
 The IR check reports the total power and the current of every grid resistor,
-not the current of each tap. The tap currents below are those of release
-1.0, derived from the results of its run f5 by the tap current script. On
-the IR results of layout r8 (run f10) the same script gave 9.8 to 12.7 mA
-a tap on VDD and 8.1 to 12.9 mA on VSS at full load, but its VDD taps add up
-to 55.05 mA, 0.9946 times the 55.35 mA of 66.42 mW at 1.20 V, outside the
-script's bound of 0.5%, so the script failed there (VSS 0.9975). The missing
-0.3 mA was not traced, and the currents of layout r8 are not given as
-measured. For each tap, the currents of the grid
-segments that leave its source box (4 by 4 um on TopMetal1, 5 by 5 um on
-TopMetal2) are added. The five taps of each net add up to 53.17 mA (VDD) and
-53.19 mA (VSS), against 63.8 mW / 1.20 V = 53.17 mA, the full-load power of
-the same run at the typical corner, so the IR check solves the grid at full
-load. The split holds for ideal sources at equal voltage. With the ring's
-own resistance the taps nearer the ring's feeds will carry more. The current
-at other corners was not measured.
+not the current of each tap. The tap current script adds, for each tap, the
+current of every grid segment and via that leaves a node of the tap's layer
+inside its source box (4 by 4 um on TopMetal1, 5 by 5 um on TopMetal2). On
+the IR results of layout r8 (run f10) the five taps of each net add up to
+55.31 mA, 0.9994 (VDD) and 0.9993 (VSS) times the 55.35 mA of 66.42 mW at
+1.20 V. The 0.07% that is missing is the leakage of the decap cells
+(0.047 mW), which the report's power includes and the drop analysis does
+not load. An earlier count added only the current that crossed the edge of
+each box and missed 0.264 mA that a via stack inside the box of the VDD tap
+at (1,497.88, 13.12) carries down to the Metal1 rail, so that script failed
+on layout r8 (0.9946). The split holds for ideal sources at equal voltage.
+With the ring's own resistance the taps nearer the ring's feeds will carry
+more. The current at other corners was not measured.
+
+.. list-table:: Supply taps and their current (layout r8, run f10)
+   :header-rows: 1
+
+   * - Net
+     - Taps, in the order of the table below (mA at full load)
+     - Sum (mA)
+     - At 1.25 times full load (mA)
+   * - VDD
+     - 10.22, 10.08, 12.71, 9.98, 12.32
+     - 55.31
+     - 12.78, 12.60, 15.89, 12.48, 15.40
+   * - VSS
+     - 8.13, 10.94, 12.82, 10.52, 12.90
+     - 55.31
+     - 10.16, 13.67, 16.03, 13.15, 16.12
+
+The table of release 1.0 below gives each tap's place. Its taps added up to
+53.17 mA (VDD) and 53.19 mA (VSS) with the corrected count.
 
 .. list-table:: Supply taps and their current at full load (release 1.0, run f5)
    :header-rows: 1
@@ -1020,7 +1071,16 @@ Test
 Every flop of clk and reg_clk is a scan flop on one of 16 chains, and no
 chain mixes clocks. The 53 flops of the TAP stay off the chains. Each of
 the 126 spare flops follows the nearest clk flop in that flop's chain. Its
-D is tied low, so it loads 0 in capture. The chain lengths below are those
+D is tied low, so it loads 0 in capture, except for spare_00_sdfrbp_1_a1,
+which is the output-held flag in release 2.1. That flop is position 32 of
+chain 2 (counted from scan_in, 581 flops). In capture it loads
+out_tvalid AND NOT out_tready OR its own value unless ERROR bit 2 is
+written, where release 2.0 loaded 0, so patterns of release 2.0 fail a good
+2.1 part at that position. Patterns must be generated from the 2.1 netlist,
+with out_tready held by the tester or the position masked. The scan capture
+check shifts out_tvalid in as 1, captures once, and reads 1 there with
+out_tready low and 0 with it high on the 2.1 netlist, and 0 on the 2.0
+netlist. The chain lengths below are those
 of layout r8, as the layout flow traced them from each scan_in to its
 scan_out.
 
@@ -1230,6 +1290,30 @@ with its cluster and the lower-left corner of its placement.
      - ``spare_NN``
    * - ``x_um``, ``y_um``
      - lower-left corner of the cell in the block (um)
+
+Release 2.1 uses 14 of the spares, which keep their names. The spare list
+of the hand-off then has a last column ``used`` (yes or no). The cells used
+and what remains in each of their clusters are:
+
+.. list-table:: Spares used by release 2.1
+   :header-rows: 1
+
+   * - Cluster
+     - Cells used
+     - Function
+     - Cells left
+   * - spare_00 (beside the egress unit)
+     - sdfrbp_1_a1, nand2_1_b1, o21ai_1_b1
+     - the flag and its next state
+     - 13
+   * - spare_11 (between the egress unit and the register port)
+     - nand2_1_b1, nand2_1_b2, a21oi_1_b1, nor2_1_b1, inv_1_b1, inv_1_b2
+     - the clear term, ERROR bit 2 and VERSION bit 0 of the read data
+     - 10
+   * - spare_47 (beside the TAP)
+     - mux2_1_b1, nor2_1_b1, nor2_1_b2, inv_1_b1, inv_1_b2
+     - IDCODE capture of bits 28 to 30
+     - 11
 
 The spare gates are dont_touch, so no repair step sizes, moves or removes
 them. The spare flops and the spare clock gates are not, because the clock

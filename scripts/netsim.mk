@@ -1,13 +1,13 @@
 # read after the Makefile, whose paths and macros it uses:
 #   make -f Makefile -f scripts/netsim.mk final-checks
 
-.PHONY: final-checks final-x-check final-scan-check bist-check idcode-check fault-checks rtl-fault-check netlist-fault-check
+.PHONY: final-checks final-x-check final-scan-check bist-check idcode-check regs-check fault-checks rtl-fault-check netlist-fault-check
 FINAL_NETLIST ?= $(BUILD)/final.v
 FINAL_LOGS ?= $(CHECK_LOGS)/final
 FINAL_TIMEOUT ?= 30m
 BENCH_FILES := rtl/bmr_pkg.sv tb/bmr_ref_pkg.sv tb/bmr_tb.sv
 
-final-checks: final-x-check final-scan-check scan-capture-check bist-check idcode-check fault-checks
+final-checks: final-x-check final-scan-check scan-capture-check bist-check idcode-check regs-check fault-checks
 
 # the flow leaves the fill and antenna cells out of this netlist
 $(BUILD)/final.v: $(BUILD)/final.gds
@@ -41,6 +41,14 @@ idcode-check: $(FINAL_NETLIST)
 	timeout $(FINAL_TIMEOUT) $(call simulate_netlist,bmr_tb,$(BENCH_FILES),$(FINAL_NETLIST),+test=tap +seed=$(SEED)) \
 		2>&1 | tee $(FINAL_LOGS)/tap.log
 	$(call verdict,$(FINAL_LOGS)/tap.log,BENCH PASS,BENCH FAIL|^ERROR at)
+
+# every register read and written, with each case of the output-held flag
+# and the version words
+regs-check: $(FINAL_NETLIST)
+	mkdir -p $(FINAL_LOGS)
+	timeout $(FINAL_TIMEOUT) $(call simulate_netlist,bmr_tb,$(BENCH_FILES),$(FINAL_NETLIST),+test=regs +seed=$(SEED)) \
+		2>&1 | tee $(FINAL_LOGS)/regs.log
+	$(call verdict,$(FINAL_LOGS)/regs.log,BENCH PASS,BENCH FAIL|^ERROR at|FAIL)
 
 # Bridges and stuck bits that the fault probe, a second top beside the bench,
 # forces onto the SRAM read data. On a netlist the probe finds the macros by
