@@ -9,21 +9,92 @@ current A-line by it. It is one flat block in IHP SG13G2 with 16 SRAM macros,
 clocked at 160 MHz at the slow corner (1.08 V, 125 C), on an L-shaped outline
 around the FFT engine.
 
-Release 2.0 is commit c6f7e23. The head of the repository builds release 2.0, a new base layout placed and
-routed from scratch with the function of release 1.1 (a checkerboard pass in
-the memory BIST), 63 clusters of spare cells and 2,099 pF of decaps, at
-release 1.0's outline, pins, supply taps and straps (section Release 2.0).
-Its full sign-off (run f9) ended in `SIGNOFF OPEN` on the mutant row alone,
-a fault of the sign-off's fixed time limit that signoff/pending records, so
-release 2.0 is not signed off. Run f10, `make signoff` from a clean
-checkout, rebuilt the same layout, passed every own check, wrote and read
-the hand-off and ended the same way (runs/f10_release_2.0.rst). Release 1.0 (commit 7694e5b) ended in
-`SIGNOFF PASS` (run v1). Release 1.1 (commit 5851abb) ended open on the same
-row (run f8).
+The head of the repository builds release 2.1: the output-held flag (ERROR
+bit 2) and new version words (VERSION 0x424D0201, IDCODE 0x4B3E1001), made
+as a metal-only ECO on 14 spare cells of the routed release 2.0 database,
+which `make base` rebuilds from commit c6f7e23 and checks against the final
+DEF of its release run f10. Only Metal1 to Metal5 and Via1 to Via4 change.
+Its full sign-off is run f11 and `make signoff` from a clean checkout is run
+f12 (section Release 2.1). Release 2.0 (commit c6f7e23) ended in
+`SIGNOFF OPEN` on the mutant row alone, a fault of the sign-off's fixed
+time limit that signoff/pending records (runs f9 and f10). Release 1.0
+(commit 7694e5b) ended in `SIGNOFF PASS` (run v1). Release 1.1 (commit
+5851abb) ended open on the same row as 2.0 (run f8).
 
 ![routed block](runs/layout_small.png)
 
-## Targets and results
+## Release 2.1
+
+Release 2.1 adds ERROR bit 2 (output held), which is set in each clk cycle
+in which out_tvalid is high and out_tready is low at the ports, is cleared
+by writing 1, keeps a new event over a clear in the same cycle and resets
+to 0, and the version words VERSION 0x424D0201 and IDCODE 0x4B3E1001.
+Software could not tell from the registers of 2.0 whether the angiography
+stage ever held the output stream off, which fills the slots and then holds
+off the FFT engine. rtl/ and tb/ at the head are those of 2.1 (commit
+7c1ea84 gives the reason); the regs bench run checks every case of the flag
+and the version words, on the RTL and on the final netlist.
+
+The layout is release 2.0's, changed in metal alone. `make base` rebuilds
+release 2.0 in a work tree of commit c6f7e23 under build/releases/, after
+checking the synthesis and router versions (tools/base_versions.txt), the
+kit's digest (base/kit.sha256) and THREADS 4 against run f10, and stops
+unless the final DEF has f10's checksum. The change list eco/output_held.txt
+was worked out from the RTL difference: the flag on spare flop
+spare_00_sdfrbp_1_a1, whose D alone is rewired, with its next state from
+the egress unit's buffered load enable (a 2.0 net that meets hold); the new
+terms of the ERROR and VERSION read bits after the old gates' outputs; and
+the IDCODE capture of bits 28 to 30. scripts/eco_map.py checks it against
+the base netlist and spare list and writes the connection changes, the
+register map and the spare list with a column `used`; flow/eco_metal.tcl
+connects the spares in the router with every other net held and routes the
+changed nets (scripts/eco.mk). Trial t1 timed the mapping at both corners
+before the goals were fixed (runs/t21_eco_trial.rst), and the ECO of the
+recorded runs is the same (final DEF 6d5e0ffd67af...).
+
+| ECO figure | Goal | Result |
+|---|---|---|
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 (frozen check) |
+| spares used | | 14 of 1,260 (1 flop, 13 gates) in spare_00, spare_11 and spare_47 |
+| nets rerouted | at most 40 (trial t1: 35, and 5 for patches) | 35: the 34 nets whose pins changed and one held net patched at a pin access |
+| layers changed | Metal1 to Metal5 and Via1 to Via4 only | the 9 drawing layers of Metal1 to Metal5 and Via1 to Via4; XOR with the rebuilt 2.0 GDS empty on the other 18 layers |
+| ports, pins, pin order, outline, placement, base layers, clock tree, TopVia1 to TopMetal2 | unchanged | unchanged (frozen check) |
+
+### Targets and results of release 2.1
+
+Release 2.1, layout e2 (final DEF 6d5e0ffd67af...), signed by run f11
+(`signoff run signoff/bmr.toml --record` at commit 6b0d8ad, version 1.6d,
+47 minutes): `SIGNOFF OPEN bmr (not signed off): 29 passed; open: mutants`.
+The own checks named are those of the working checkout on the same layout
+(runs o6 and h5) unless a row names run f12.
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Setup, func and bist, slow corner | 0 ns; 2.1 no less than +0.237 ns | +0.318 ns (+13.91 ns at 40 ns in capture and shift) | sign-off, run f11 |
+| Hold, every mode, fast corner | 0 ns; 2.1 no less than +0.05 ns | +0.092 ns; the flag's D +0.219 ns in every mode (trial t1) | sign-off, runs f11 and t1 |
+| Slack lost by a 2.0 endpoint | reported | 0.454 ns of setup at u_tap.dr[29] (49.1 ns left); under 1 ns of slack, 0.039 ns setup (u_egress.free[3]) and 0.109 ns hold (u_reg_port.rdata_hold[2], +0.325 ns left) | endpoint check, o6 |
+| Frozen check and goals | cells added, removed, moved, resized 0; nets rerouted at most 40 | 0, 0, 0, 0; 35 | sign-off frozen and goals, f11 |
+| Mask XOR with the rebuilt 2.0 GDS | empty on every layer but Metal1 to Metal5, Via1 to Via4 | empty on all 18 other layers | mask XOR, o6 |
+| Rebuilt 2.0 base | f10's final DEF and GDS | DEF a002025a3854... equal; GDS digest equal on 38 layers | make base and base-gds-check, b1 and o6 |
+| New wires | out of the lane band and the read-register strips | none in the lane band; 7 TAP nets hop 3.8 to 24.4 um into the strip under current macro 1, where the TAP registers lie | wire check, o6 |
+| Pair interval and latency | 912 and 1,194 cycles | 632 and 981 cycles | bench, f11 |
+| Cells | about 110,000 | 120,059 synthesized (2.1 RTL), 138,071 placed as in 2.0 | sign-off size and placement, f11 |
+| Utilization over the L | 62% | 62.80%, as 2.0 | utilization check, o6 |
+| Pins, supply taps, straps | those of release 1.0 | 351 pins, 480 shapes, 131 straps equal | pin check, o6 |
+| Static IR drop; 1.25 times full load | 1.6%; 2% | 0.719%; 0.899% (VDD), 0.764% (VSS) (runs/ir_map_e2.png) | sign-off ir, f11; IR map on f11's results |
+| Full-load power | | 66.42 mW (clock 15.2, SRAMs 5.9, leakage 0.07), as 2.0 | sign-off power, f11 |
+| Idle and half-load power | under 15% and 60% | 10.2% and 53.6% | power check, o6 |
+| Gated flops | 90% | 97.21% (8,608 of 8,855 with the spare flops) | gating check, o6 |
+| Scan | every chain shifts; the flag's position captures | 16 chains, 8,802 flops, 37 to 590 a chain; chain 2 position 32 reads 1 and 0 for out_tready 0 and 1 | scan shift and capture, o6 |
+| Registers, BIST, faults, IDCODE on the final netlist | pass | every flag case and VERSION 0x424D0201; BIST with bridges and stuck bits found; IDCODE 0x4B3E1001 | own checks, o6 |
+| Equivalence | final netlist equal to the 2.1 synthesis and RTL | sign-off equiv 6 of 6 and rtl 7 of 7 passed; the own check against the RTL with the register map ended undecided after 3,600 s (open) | sign-off f11; own check o6 |
+| Coverage | 90% | lines 100%, branches 99.2% | sign-off, f11 |
+| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (pending with 'tool:'), 18 of 20 | sign-off, f11 |
+| DRC, LVS, routing, antennas | clean | clean | sign-off, f11 |
+| Clock tree, clk | skew 0.40 ns, latest flop 2.5 ns | 0.188 ns, 2.033 ns slow; 0.085 ns fast | clock check, o6 |
+| Hand-off views | every view of 2.0, each read once, within +0.020/-0.100 ns of the block | written and read; view comparison passed, 34 rows in func and in shift | make handoff handoff-read, h5 |
+
+## Targets and results of release 2.0
 
 Release 2.0, layout r8 at commit 61eec9b, signed by run f9 (`signoff run
 signoff/bmr.toml --record`, version 1.6d, 42 minutes) and again by run f10
@@ -302,38 +373,35 @@ The test command, which CI runs, is:
     make ci
 
 It runs the reference model's self-test and the sign-off's lock, design,
-bench, coverage and mutant checks, builds release 2.0 to the GDS, and runs
-the sign-off's early checks on the placed DEF and its placement, macro,
-grid, routing, antenna, structure and crossing checks on the routed block.
-Around these it runs the project's own checks: the floorplan and scan
-targets, equivalence of the placed and the final netlist with the RTL, the
-share of gated flops, the four-state reset check, the reset-hold check that
-stands in for the sign-off's set-aside of mutant 22, the scan shift, the
-BIST run, the memory fault runs and the IDCODE read on the final netlist,
-pin compatibility with release 1.0, the distance from every register to a
-spare cluster, clock skew and insertion delay, utilization, the idle and
-half-load power ratios, the supply taps, and slack after placement and
-routing that signoff/pending does not list. The mutant check runs beside
-the layout flow alone and the other checks start after it, because its
-analysis of mutant 22 is cut off on a loaded machine.
+bench, coverage and mutant checks, rebuilds the release 2.0 base (`make
+base`, with its checks of tools, kit, THREADS and final DEF), makes the
+release 2.1 ECO on it, and runs the sign-off's placement, macro, grid,
+routing, antenna, structure and crossing checks on the routed block. Around
+these it runs the project's own checks: the base's floorplan and its GDS
+against the digest of run f10, the mask XOR of the 2.1 GDS against the
+rebuilt 2.0 GDS, the new wires against the lane band and the read-register
+strips, every endpoint's slack against the base, equivalence of the final
+netlist with the RTL through the register map, the share of gated flops,
+the four-state reset check, the reset-hold check that stands in for the
+sign-off's set-aside of the mutant on u_phase_hist.target, the scan shift
+and the scan capture of the flag's position, the register, BIST, memory
+fault and IDCODE runs on the final netlist, pin compatibility with release
+1.0, the distance from every register to a remaining spare, clock skew and
+insertion delay, utilization, the idle and half-load power ratios, the
+supply taps, and slack after routing at both corners. The mutant check
+runs beside the layout flow alone and the other checks start after it,
+because its analysis of that mutant is cut off on a loaded machine.
 
-With the checks of release 1.1 removed, CI trial c6 (a fresh clone of
-commit 61eec9b with an empty HOME) stopped after 20 minutes on the slack
-check of the placed estimate, which signoff/pending now lists. The CI of
-commit 38154ed, which lists it, passed in 2,345 s (39 minutes). CI trial
-c8, a fresh clone of commit 36b5619 run as CI runs it (`env -i` with an
-empty HOME, `.ci/run`), passed in 2,014 s (34 minutes), against an aim of
-about 30. Its last target to end was the sign-off's layout checks
-(`make layout-signoff`), whose routing check ran from 17:26 to 17:50 UTC,
-after the GDS at 17:25 (runs/f10_release_2.0.rst). Earlier trials took 24
-minutes for release 1.0 alone (c2) and 39 minutes with release 1.1 (c5).
+CI_TIMES
 
-`make signoff` rebuilds every stage, writes and reads the hand-off views,
-draws the pictures, runs the own checks and the full sign-off, and draws
-the IR map, for release 2.0. From a clean checkout of commit 90a1873 it
-took 94 minutes (5,620 s) in run f10, THREADS 4, exit 0
-(runs/f10_release_2.0.rst). For release 1.0 alone it took 79 minutes in run
-f6, and for releases 1.0 and 1.1 at commit 5851abb 147 minutes in run f8.
+Earlier CI trials of release 2.0: c8, a fresh clone of commit 36b5619 run
+as CI runs it (`env -i` with an empty HOME, `.ci/run`), passed in 2,014 s
+(34 minutes), and the CI of commit 38154ed in 2,345 s (39 minutes).
+
+`make signoff` rebuilds the base and the ECO, writes and reads the
+hand-off views, draws the pictures, runs the own checks and the full
+sign-off, and draws the IR map, for release 2.1. SIGNOFF_TIME For release
+2.0 it took 94 minutes from a clean checkout of commit 90a1873 (run f10).
 
 `make handoff` writes the views for chip integration into build/handoff/:
 the routed database and its DEF, the GDS, a LEF abstract whose
@@ -346,8 +414,9 @@ the integrator will and compares the Liberty model with the block's own
 timing (runs/h1_handoff.rst, runs/f10_release_2.0.rst); doc/integration.rst is the integrator's
 manual.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final` (the GDS), `make sim TEST=name` for one testbench
+Other targets: `make synth` (the 2.1 netlist that the equivalence checks
+take), `make base`, `make eco-map`, `make final` (the GDS of the ECO), `make
+sim TEST=name` for one testbench
 run in the simulator, and each own check by name (scripts/README.rst). A
 stage runs again when the digest of its inputs changes, the thread count
 (THREADS, 4 by default) included, so every target should be run with the
