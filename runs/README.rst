@@ -496,6 +496,73 @@ global route after placement. Area is placed standard cells, macros apart.
      -
      -
      - f10_release_2.0.rst
+   * - h4
+     - release 2.0 at c6f7e23, layout r8
+     - hand-off views with the latency of the register port and reset checks
+       taken from an ideal-clock model; comparison of every row passed (34
+       rows), the 2.0 views failed it
+     -
+     -
+     -
+     -
+     -
+     -
+     - integration manual
+   * - b1
+     - release 2.0 at c6f7e23
+     - make base in a work tree: tools, kit and THREADS as f10, final DEF
+       equal to f10's (9 minutes); GDS digest equal on 38 layers
+     -
+     -
+     -
+     -
+     -
+     -
+     - f11_release_2.1.rst
+   * - t1
+     - release 2.1 ECO on b1
+     - trial ECO, layout e2: 14 spares, 34 nets routed, 0 router and
+       antenna violations; timed at both corners before the goals
+     - +0.318 (sign-off slack)
+     - 0
+     - +0.092; flag D +0.219
+     -
+     - 0
+     -
+     - t21_eco_trial.rst
+   * - f11
+     - release 2.1 at 6b0d8ad, layout e2
+     - full sign-off with --record: SIGNOFF OPEN on the mutant row alone
+       (25 of 30); frozen 11 of 11, 35 nets rerouted; 47 minutes
+     - +0.318 (func and bist)
+     - 0
+     - +0.092 (fast)
+     -
+     - 0
+     - 1.815
+     - f11_release_2.1.rst
+   * - o6
+     - release 2.1, layout e2
+     - own checks in the working checkout: all passed but the own final
+       equivalence, undecided after its hour
+     -
+     -
+     -
+     -
+     -
+     -
+     - f11_release_2.1.rst
+   * - h5
+     - release 2.1, layout e2
+     - hand-off views written and read; comparison passed in func and
+       shift (34 rows each)
+     -
+     -
+     -
+     -
+     -
+     -
+     - f11_release_2.1.rst
 
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the
@@ -521,3 +588,11 @@ signoff.csv holds the figures of runs f3, f4 and f5, which were equal,
 written by ``signoff run --record``; runs f6 and v1 found every figure
 equal to it (their record check, 26 of 26).
 
+
+Pictures of layout e2 (release 2.1), drawn in the working checkout on
+2026-12-24: layout_e2.png (the routed block, which looks as layout r8),
+spares_e2.png (scripts/spare_picture.py: decap density by 20 um tile in
+green, macros in blue, spare clusters in yellow, the three that release 2.1
+used in red, the changed nets' wires in magenta) and ir_map_e2.png (static
+drop at 1.25 times full load, from the IR check of run f11). runs/signoff.csv
+now holds the figures of run f11.

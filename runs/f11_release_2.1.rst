@@ -1,0 +1,109 @@
+Release 2.1: runs b1, o6, h5, f11 and f12
+=========================================
+
+All runs are of the release 2.1 ECO, layout e2, on 2026-12-24 and 25 with
+the sign-off's version 1.6d and THREADS 4. The ECO of every run below is
+that of trial t1 (runs/t21_eco_trial.rst): the change list, the mapping
+script and the router script did not change after it, and the final DEF of
+layout e2 is ``6d5e0ffd67af233b...`` in the working checkout.
+
+Run b1: the base
+----------------
+
+``make base`` made a work tree of commit c6f7e23 under build/releases/,
+found the synthesis and router versions, the kit digest and THREADS equal
+to run f10's, and built release 2.0 from synthesis to the GDS in 8 minutes
+54 seconds. Its final DEF has f10's checksum, ``a002025a3854ba33...``. Given
+THREADS 2, the same target stopped before building, with ``BASE FAIL:
+THREADS is 2, and the base is built with 4``. The digest of the rebuilt
+GDS equals the record of f10's GDS on all 38 layers (``make
+base-gds-check``).
+
+Run f11: the recorded sign-off
+------------------------------
+
+``signoff run signoff/bmr.toml --record`` at commit 6b0d8ad, 47 minutes,
+from 22:42 UTC, with the own checks of run o6 and the hand-off of run h5
+beside it for part of the time:
+
+::
+
+   PASS  frozen       11 of 11 items passed, 1466 s
+   PASS  equiv        6 of 6 items passed, 685 s
+   PASS  rtl          7 of 7 items passed, 2283 s
+   OPEN  mutants      1 of 2 items passed, 361 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF OPEN bmr (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (run f9)
+     - Release 2.1 (run f11)
+   * - setup, slow corner, func and bist
+     - +0.318 ns
+     - +0.318 ns (0.317649)
+   * - hold, fast corner
+     - +0.092 ns
+     - +0.092 ns (0.091679)
+   * - cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0
+   * - nets rerouted (goal at most 40)
+     -
+     - 35
+   * - synthesized cells
+     - 120,163
+     - 120,059
+   * - power, typical corner
+     - 66.4 mW
+     - 66.42 mW
+   * - static IR drop
+     - 0.719%
+     - 0.719%
+   * - mutants caught
+     - 25 of 30
+     - 25 of 30 (18 of 20 in control)
+
+The mutant check drew 31 mutants over every module, proved one equivalent
+and caught 25 of the other 30, among them mutant 21 in the new output-held
+term. The survivors are those of release 2.0 under new numbers (5, 14, 15,
+23 and 29), and 23 drops the reset of u_phase_hist.target, whose set-aside
+analysis its CPU limit cut off, as the pending row records. The record
+check wrote 24 figures to runs/signoff.csv.
+
+The IR results of f11 gave 0.899% (VDD, 10.79 mV) and 0.764% (VSS) at
+1.25 times full load, worst at (1701.6, 1435.9) um (runs/ir_map_e2.png),
+and the tap current script 55.31 mA on each net, 0.9994 and 0.9993 times
+the current of the reported power, with the same tap currents as layout r8.
+
+Run o6: the own checks in the working checkout
+----------------------------------------------
+
+On layout e2 in the working checkout, from 22:00 to 23:40 UTC: final
+checks (x check, scan shift, scan capture with out_tready 0 and 1, BIST,
+IDCODE 0x4B3E1001, the regs run with every flag case, the memory fault
+runs on the RTL and the netlist), gating (97.21%), pin check, utilization
+(62.80%), supply taps, clock check (clk skew 0.188 ns slow and 0.085 ns
+fast, latest flop 2.033 ns, SRAM lead 0.370 to 0.483 ns), power ratios
+(idle 10.2%, half load 53.6%), reset hold (12 runs), spare distance (8,729
+registers within 210 um of the remaining spares), the wire check, the
+endpoint check and the mask XOR (18 layers compared, every XOR empty). All
+passed. The final equivalence against the RTL with the register map and
+the hints of the 2.0 synthesis ended undecided after its hour, with 1,184
+compare points open; the same check with the hints of the 2.1 synthesis
+was stopped after 15 minutes, and the register-paired check against the
+2.1 synthesized netlist could not pair the 125 unused spare flops and the
+clock gates (exit 2). These stay open; the sign-off's equiv and rtl checks
+passed on the same netlist.
+
+Run h5: the hand-off
+--------------------
+
+``make handoff handoff-read`` in the working checkout on layout e2, 11
+minutes: every view of release 2.0 written again, the spare list with the
+column ``used``, and each view read once. The view comparison passed in
+func and in shift, 34 rows each, largest optimism 0.001 ns and largest
+pessimism 0.037 ns (tdi and tms hold). Clock-to-output of the stream
+outputs: 2.549 to 4.086 ns slow, 1.114 to 1.751 ns fast, as in release 2.0.

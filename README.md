@@ -94,6 +94,28 @@ The own checks named are those of the working checkout on the same layout
 | Clock tree, clk | skew 0.40 ns, latest flop 2.5 ns | 0.188 ns, 2.033 ns slow; 0.085 ns fast | clock check, o6 |
 | Hand-off views | every view of 2.0, each read once, within +0.020/-0.100 ns of the block | written and read; view comparison passed, 34 rows in func and in shift | make handoff handoff-read, h5 |
 
+Open for release 2.1:
+
+| Item | Figure | Runs |
+|---|---|---|
+| signoff/pending `bmr:mutants` ('tool:') | 25 of 30 where 26 are needed; the mutant that drops the reset of u_phase_hist.target (23 on the 2.1 RTL) is cut off by the set-aside analysis's fixed CPU limit of 15 s | f11, f12 |
+| own equivalence of the final netlist | against the 2.1 RTL with the register map: undecided after 3,600 s (1,184 points open); against the 2.1 synthesized netlist, registers paired: the unused spare flops and the clock gates find no partner (exit 2). Neither runs in CI or make signoff; the sign-off's equiv and rtl checks pass | o6, f11 |
+| a held net patched | the router patched the wire of u_reg_port._107_ at one pin access beside the new wires, although that net was held (35 nets rerouted where 34 had pins changed) | t1, f11 |
+| new wire in a read-register strip | 7 TAP nets hop 3.8 to 24.4 um into the strip under current macro 1, where the TAP's registers dr[28] to dr[30] lie; none crosses a strip or the lane band | o6 |
+| global route of the base | 1 track of overflow at one gcell edge at the mouth of a current-row channel (release 2.0, r8); the ECO routed only its own nets | r8 |
+| decoupling | the one-cycle droop allowance is not met by what fits; no dynamic drop analysis was run | r8 |
+| mutant traces | seed 1 and the all-ones start of the 2.0 RTL only; not repeated on 2.1 | m6 |
+| idle power | the testbench drives random data while tvalid is low (measured on release 1.0) | w1 |
+
+Fixed with release 2.1 at their cause: the Liberty views, whose register
+port inputs and resets read up to 1.80 ns optimistic because the model
+writer took the capture clock's latency off checks that the block bounds
+with -ignore_clock_latency (the views now take those arcs from a model with
+ideal clocks, and the comparison judges every row: +0.020/-0.100 ns, run
+h4 on release 2.0's database and h5 on e2); and the tap current script,
+whose count missed a via stack inside the box of one VDD tap (layout r8 now
+0.9994 and 0.9993, runs/f10 results and f11).
+
 ## Targets and results of release 2.0
 
 Release 2.0, layout r8 at commit 61eec9b, signed by run f9 (`signoff run
@@ -337,7 +359,8 @@ Open for release 1.1, besides those of 1.0:
 | nets rerouted | at most 4,380 | 4,210 |
 | ports, pins, pin order, outline | unchanged | unchanged |
 
-To build each release: release 2.0 is commit c6f7e23, the head at its
+To build each release: release 2.1 is built and signed at the head with
+`make signoff` (base, ECO, hand-off, own checks, sign-off). Release 2.0 is commit c6f7e23, the head at its
 landing (its build inputs are those of commit 90a1873, which run f10 built
 and signed; the commits between change records and docs only). `make
 release-2.0` makes a detached work tree of c6f7e23 under `build/releases/`
