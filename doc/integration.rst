@@ -1364,11 +1364,11 @@ What the chip completes
 Open items
 ----------
 
-``signoff/pending`` lists two items for release 2.0: ``bmr:mutants``, a
-fault of the sign-off's fixed time limit, and ``place_setup_slack``, the
-placed estimate of -0.053 ns on a lane path, which the layout's repair
-after the clock tree turns into +0.318 ns at sign-off. Neither changes the
-delivered views.
+``signoff/pending`` lists one item for release 2.1, ``bmr:mutants``, a
+fault of the sign-off's fixed time limit. It does not change the delivered
+views. On the RTL of release 2.1 the check caught 25 of 30 (18 of 20 in
+control) in run f11, with the same survivors as on release 2.0 under new
+numbers.
 
 The mutant check on the RTL of release 2.0 caught 26 of 30 mutants drawn
 over every module (86.7%, 85% required) and 18 of 20 in control logic (90%,
@@ -1390,6 +1390,21 @@ The other known weaknesses are listed below, each from the run named.
    * - Item
      - Figure
      - Run
+   * - equivalence of release 2.1
+     - The sign-off's checks of the final netlist against the 2.1
+       synthesized netlist and against the RTL passed. The project's own
+       check against the RTL through the register map ended undecided
+       after its hour, and its register-paired check against the
+       synthesized netlist could not pair the unused spare flops.
+     - f11, o6
+   * - a held net of release 2.1
+     - The router patched the wire of u_reg_port._107_ at one pin access
+       beside the new wires, so 35 nets changed where 34 had pins changed.
+     - f11
+   * - new wire of release 2.1 beside the TAP
+     - Seven TAP nets hop 3.8 to 24.4 um into the 30 um strip under the
+       second current macro, where the TAP registers lie.
+     - o6
    * - memory BIST
      - Run in simulation without timing, so not at speed. Solid and
        checkerboard words give two bits of the same parity the same value,
