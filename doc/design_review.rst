@@ -354,8 +354,8 @@ changed.
        a 2.0 net that already meets hold. The trial mapping was timed at
        both corners before the mapping and the goals were fixed.
      - the sign-off's hold of the flag's D in every mode at the fast corner,
-       +0.219 ns in trial t1 (runs/t21_eco_trial.rst) and in the recorded
-       sign-off (record of run f11)
+       +0.219 ns in trial t1 (runs/t21_eco_trial.rst), and the recorded
+       sign-off's hold of +0.092 ns over every endpoint (run f11)
    * - M2
      - Bypassing a changed gate loses the other registers that share its
        read-mux bit, and the cluster ties carry nearly all the loads that
@@ -375,8 +375,11 @@ changed.
      - scripts/eco_map.py writes a register map from the spare list. The
        equivalence checks rename the spare after the RTL register by that
        map, and the unused spare flops are declared unobservable.
-     - the equivalence of the final netlist with the 2.1 RTL, and the same
-       check seen failing on a map that names the wrong spare
+     - open in the own checks: the equivalence of the final netlist with
+       the 2.1 RTL through the map ended undecided after 3,600 s, and with a
+       map that names the wrong spare after 1,500 s, so neither result
+       tells a right map from a wrong one (run o6). The sign-off's equiv
+       and rtl checks, which pair registers without a map, passed (run f11)
    * - M4
      - The flag's chain position captured a tied 0 in 2.0 and captures a
        function of the output handshake in 2.1, so 2.0 scan patterns fail a

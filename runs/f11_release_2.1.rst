@@ -95,8 +95,11 @@ the hints of the 2.0 synthesis ended undecided after its hour, with 1,184
 compare points open; the same check with the hints of the 2.1 synthesis
 was stopped after 15 minutes, and the register-paired check against the
 2.1 synthesized netlist could not pair the 125 unused spare flops and the
-clock gates (exit 2). These stay open; the sign-off's equiv and rtl checks
-passed on the same netlist.
+clock gates (exit 2). The same check with a map that names the other spare
+flop of the cluster (spare_00_sdfrbp_1_a2) as the flag ended undecided too,
+after its budget of 1,500 s, so the own check has not been seen to tell a
+right map from a wrong one. These stay open; the sign-off's equiv and rtl
+checks passed on the same netlist.
 
 Run h5: the hand-off
 --------------------
