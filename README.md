@@ -99,7 +99,7 @@ Open for release 2.1:
 | Item | Figure | Runs |
 |---|---|---|
 | signoff/pending `bmr:mutants` ('tool:') | 25 of 30 where 26 are needed; the mutant that drops the reset of u_phase_hist.target (23 on the 2.1 RTL) is cut off by the set-aside analysis's fixed CPU limit of 15 s | f11, f12 |
-| own equivalence of the final netlist | against the 2.1 RTL with the register map: undecided after 3,600 s (1,184 points open); against the 2.1 synthesized netlist, registers paired: the unused spare flops and the clock gates find no partner (exit 2). Neither runs in CI or make signoff; the sign-off's equiv and rtl checks pass | o6, f11 |
+| own equivalence of the final netlist | against the 2.1 RTL with the register map: undecided after 3,600 s (1,184 points open); against the 2.1 synthesized netlist, registers paired: the unused spare flops and the clock gates find no partner (exit 2). A wrong map (the cluster's other flop) also ended undecided (1,500 s), so the own check has not been seen to fail on a wrong map. Neither runs in CI or make signoff; the sign-off's equiv and rtl checks pass | o6, f11 |
 | a held net patched | the router patched the wire of u_reg_port._107_ at one pin access beside the new wires, although that net was held (35 nets rerouted where 34 had pins changed) | t1, f11 |
 | new wire in a read-register strip | 7 TAP nets hop 3.8 to 24.4 um into the strip under current macro 1, where the TAP's registers dr[28] to dr[30] lie; none crosses a strip or the lane band | o6 |
 | global route of the base | 1 track of overflow at one gcell edge at the mouth of a current-row channel (release 2.0, r8); the ECO routed only its own nets | r8 |
