@@ -563,6 +563,18 @@ global route after placement. Area is placed standard cells, macros apart.
      -
      -
      - f11_release_2.1.rst
+   * - c9
+     - release 2.1 at c7706d3
+     - CI trial in a fresh clone with an empty HOME beside run f12: base
+       rebuilt, ECO made, every check passed, rc 0 in 2,376 s; mutants 25
+       of 30 (pending)
+     -
+     -
+     -
+     -
+     -
+     -
+     - f11_release_2.1.rst
 
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the

@@ -110,3 +110,15 @@ column ``used``, and each view read once. The view comparison passed in
 func and in shift, 34 rows each, largest optimism 0.001 ns and largest
 pessimism 0.037 ns (tdi and tms hold). Clock-to-output of the stream
 outputs: 2.549 to 4.086 ns slow, 1.114 to 1.751 ns fast, as in release 2.0.
+
+CI trial c9
+-----------
+
+A fresh clone of commit c7706d3 in /var/cache, run as CI runs it
+(``env -i`` with PATH alone and an empty HOME, ``.ci/run``), from 00:25 UTC
+on 2026-12-25 beside run f12. It rebuilt the base (final DEF as f10's), made
+the ECO, and every target passed: the bench check ended ``SIGNOFF PARTIAL
+... open: mutants`` (25 of 30, pending), the layout check ``SIGNOFF PARTIAL
+bmr (not signed off): 7 passed``, and among the own checks the endpoint
+check, the wire check, the GDS digest, the mask XOR, the scan capture and
+the reset hold passed. It ended with rc 0 after 2,376 s (40 minutes).

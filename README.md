@@ -415,7 +415,11 @@ supply taps, and slack after routing at both corners. The mutant check
 runs beside the layout flow alone and the other checks start after it,
 because its analysis of that mutant is cut off on a loaded machine.
 
-CI_TIMES
+CI trial c9, a fresh clone of commit c7706d3 run as CI runs it (`env -i`
+with an empty HOME, `.ci/run`) from 00:25 UTC on 2026-12-25, passed in
+2,376 s (40 minutes), against an aim of 40 minutes or less, with the clean
+checkout's `make signoff` of run f12 beside it on the same machine. It
+rebuilt the base, made the ECO and ran every check above.
 
 Earlier CI trials of release 2.0: c8, a fresh clone of commit 36b5619 run
 as CI runs it (`env -i` with an empty HOME, `.ci/run`), passed in 2,014 s
