@@ -160,7 +160,10 @@ $(PICTURES)/layout.png: $(BUILD)/final.def flow/route_pictures.tcl
 own-checks: final-checks clock-check utilization-check power-check power-taps-check reset-hold-check \
 	pin-check spare-check fault-checks endpoint-check eco-wire-check base-gds-check mask-xor
 
-signoff: final handoff handoff-read routed-pictures own-checks
+# the sign-off also reads the 2.1 synthesized netlist, which no other
+# prerequisite of this target builds since the head stopped laying out its
+# own netlist (run f12 stopped on its absence)
+signoff: final $(BUILD)/synth.v handoff handoff-read routed-pictures own-checks
 	signoff run signoff/bmr.toml
 	$(MAKE) ir-map
 
