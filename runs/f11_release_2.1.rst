@@ -122,3 +122,21 @@ the ECO, and every target passed: the bench check ended ``SIGNOFF PARTIAL
 bmr (not signed off): 7 passed``, and among the own checks the endpoint
 check, the wire check, the GDS digest, the mask XOR, the scan capture and
 the reset hold passed. It ended with rc 0 after 2,376 s (40 minutes).
+
+Run f12: make signoff from a clean checkout, stopped
+----------------------------------------------------
+
+``make signoff`` in a fresh clone of commit c7706d3 under /var/cache, THREADS
+4, from 00:25 UTC on 2026-12-25 beside CI trial c9. It rebuilt the base
+(final DEF as f10's) and the ECO, whose final DEF ``6d5e0ffd67af233b...``
+equals that of layout e2 in the working checkout (at 00:36), wrote and read
+the hand-off (view comparison passed in func and shift), and passed every
+own check that run o6 passed: scan shift and capture, the clock check at
+both corners, utilization, power ratios, reset hold, pins, spare distance,
+endpoints, wires, the GDS digest and the mask XOR. Its sign-off, started at
+about 01:15, failed its size and equiv checks at once
+(``error run: files.synth: there is no file build/bmr/synth.v``), because
+no prerequisite of make signoff built the synthesized netlist once the head
+stopped laying out its own netlist; CI built it for its gating check. The
+run was stopped by hand at 01:22. Commit dd8903d makes make signoff build
+it, and run f13 repeats make signoff from a clean checkout of that commit.
