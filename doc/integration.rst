@@ -15,7 +15,7 @@ of release 2.0 (layout r8, rebuilt from commit c6f7e23 and checked against
 the final DEF of its release run f10) with ERROR bit 2 (output held) and new
 version words added on 14 spare cells, in Metal1 to Metal5 and Via1 to
 Via4 alone. Every cell of release 2.0, fill and decaps included, keeps its
-master and its place. Its full sign-off is run f11, and run f12 is ``make
+master and its place. Its full sign-off is run f11, and run f13 is ``make
 signoff`` from a clean checkout, which rebuilt the base and the ECO, wrote
 and read every view of this manual and ran the own checks and the full
 sign-off again.
@@ -57,7 +57,7 @@ Scripts document, section ECO on the routed database).
      - those of release 1.0 (pin check on the final DEF of layout r8: 351
        pins with 480 shapes, 131 straps)
      - those of release 2.0 (pin check and frozen check of runs f11 and
-       f12; the GDS is equal to release 2.0's on every layer but Metal1 to
+       f13; the GDS is equal to release 2.0's on every layer but Metal1 to
        Metal5 and Via1 to Via4)
    * - views
      - ``build/handoff/`` (``make handoff``), Liberty of mode func

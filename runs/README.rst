@@ -575,6 +575,31 @@ global route after placement. Area is placed standard cells, macros apart.
      -
      -
      - f11_release_2.1.rst
+   * - f12
+     - release 2.1 at c7706d3
+     - make signoff from a clean checkout: base, ECO, hand-off and own
+       checks passed; stopped in the sign-off, which found no synthesized
+       netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - f11_release_2.1.rst
+   * - f13
+     - release 2.1 at dd8903d
+     - make -j3 signoff from a clean checkout: base and ECO rebuilt (final
+       DEFs equal), views written and read, every own check passed, full
+       sign-off SIGNOFF OPEN on the mutant row alone, record 26 of 26;
+       69 minutes, exit 0
+     - +0.318 (sign-off)
+     - 0
+     - +0.092 (fast)
+     -
+     - 0
+     - 1.815
+     - f11_release_2.1.rst
 
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the

@@ -140,3 +140,25 @@ no prerequisite of make signoff built the synthesized netlist once the head
 stopped laying out its own netlist; CI built it for its gating check. The
 run was stopped by hand at 01:22. Commit dd8903d makes make signoff build
 it, and run f13 repeats make signoff from a clean checkout of that commit.
+
+Run f13: make signoff from a clean checkout
+-------------------------------------------
+
+``make -j3 signoff`` in a fresh clone of commit dd8903d under /var/cache,
+THREADS 4, from 01:22 UTC on 2026-12-25, alone on the machine: 4,132 s (69
+minutes), exit 0. It rebuilt the base (final DEF as f10's, at 01:31) and the
+ECO (final DEF ``6d5e0ffd67af233b...``, equal to layout e2 of runs f11 and
+f12), wrote and read the hand-off (view comparison passed in func and shift,
+34 rows each), passed every own check of make signoff, and its sign-off
+ended
+
+::
+
+   OPEN  mutants      1 of 2 items passed, 350 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF OPEN bmr (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+
+with 25 of 30 mutants caught as in f11, and every recorded figure equal to
+those of f11. The IR map on its results read 0.899% at 1.25 times full
+load. The lock is not applicable in a clone outside the working checkout's
+folder, as in every clean-checkout run before.

@@ -15,7 +15,7 @@ as a metal-only ECO on 14 spare cells of the routed release 2.0 database,
 which `make base` rebuilds from commit c6f7e23 and checks against the final
 DEF of its release run f10. Only Metal1 to Metal5 and Via1 to Via4 change.
 Its full sign-off is run f11 and `make signoff` from a clean checkout is run
-f12 (section Release 2.1). Release 2.0 (commit c6f7e23) ended in
+f13 (section Release 2.1). Release 2.0 (commit c6f7e23) ended in
 `SIGNOFF OPEN` on the mutant row alone, a fault of the sign-off's fixed
 time limit that signoff/pending records (runs f9 and f10). Release 1.0
 (commit 7694e5b) ended in `SIGNOFF PASS` (run v1). Release 1.1 (commit
@@ -24,6 +24,12 @@ time limit that signoff/pending records (runs f9 and f10). Release 1.0
 ![routed block](runs/layout_small.png)
 
 ## Release 2.1
+
+Release 2.1 is the head at its landing. Run f11 signed commit 6b0d8ad
+(`SIGNOFF OPEN bmr (not signed off): 29 passed; open: mutants`), run f13
+rebuilt and signed commit dd8903d from a clean checkout with the same
+verdict and every recorded figure equal, and the commits after dd8903d
+change records and docs only.
 
 Release 2.1 adds ERROR bit 2 (output held), which is set in each clk cycle
 in which out_tvalid is high and out_tready is low at the ports, is cleared
@@ -66,7 +72,7 @@ Release 2.1, layout e2 (final DEF 6d5e0ffd67af...), signed by run f11
 (`signoff run signoff/bmr.toml --record` at commit 6b0d8ad, version 1.6d,
 47 minutes): `SIGNOFF OPEN bmr (not signed off): 29 passed; open: mutants`.
 The own checks named are those of the working checkout on the same layout
-(runs o6 and h5) unless a row names run f12.
+(runs o6 and h5) unless a row names run f13.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -98,7 +104,7 @@ Open for release 2.1:
 
 | Item | Figure | Runs |
 |---|---|---|
-| signoff/pending `bmr:mutants` ('tool:') | 25 of 30 where 26 are needed; the mutant that drops the reset of u_phase_hist.target (23 on the 2.1 RTL) is cut off by the set-aside analysis's fixed CPU limit of 15 s | f11, f12 |
+| signoff/pending `bmr:mutants` ('tool:') | 25 of 30 where 26 are needed; the mutant that drops the reset of u_phase_hist.target (23 on the 2.1 RTL) is cut off by the set-aside analysis's fixed CPU limit of 15 s | f11, f13 |
 | own equivalence of the final netlist | against the 2.1 RTL with the register map: undecided after 3,600 s (1,184 points open); against the 2.1 synthesized netlist, registers paired: the unused spare flops and the clock gates find no partner (exit 2). A wrong map (the cluster's other flop) also ended undecided (1,500 s), so the own check has not been seen to fail on a wrong map. Neither runs in CI or make signoff; the sign-off's equiv and rtl checks pass | o6, f11 |
 | a held net patched | the router patched the wire of u_reg_port._107_ at one pin access beside the new wires, although that net was held (35 nets rerouted where 34 had pins changed) | t1, f11 |
 | new wire in a read-register strip | 7 TAP nets hop 3.8 to 24.4 um into the strip under current macro 1, where the TAP's registers dr[28] to dr[30] lie; none crosses a strip or the lane band | o6 |
@@ -427,7 +433,10 @@ as CI runs it (`env -i` with an empty HOME, `.ci/run`), passed in 2,014 s
 
 `make signoff` rebuilds the base and the ECO, writes and reads the
 hand-off views, draws the pictures, runs the own checks and the full
-sign-off, and draws the IR map, for release 2.1. SIGNOFF_TIME For release
+sign-off, and draws the IR map, for release 2.1. Run f13, `make -j3
+signoff` from a clean checkout of commit dd8903d, took 69 minutes (4,132 s),
+THREADS 4, exit 0, and its sign-off ended open on the mutant row alone with
+every recorded figure equal to run f11's (runs/f11_release_2.1.rst). For release
 2.0 it took 94 minutes from a clean checkout of commit 90a1873 (run f10).
 
 `make handoff` writes the views for chip integration into build/handoff/:
