@@ -23,7 +23,7 @@ package bmr_pkg;
   localparam logic [1:0] MODE_PHASE = 2'd2;
   localparam logic [1:0] MODE_FULL = 2'd3;
 
-  localparam logic [31:0] VERSION = 32'h424D_0201;
-  localparam logic [31:0] IDCODE_DEFAULT = 32'h4B3E_1001;
+  localparam logic [31:0] VERSION = 32'h424D_0202;
+  localparam logic [31:0] IDCODE_DEFAULT = 32'h5B3E_1001;
 
 endpackage

@@ -24,10 +24,17 @@ module reg_port (
   logic        access_start;
   logic [31:0] rdata_hold;
 
-  // clk side
-  sync2 u_req_sync (
+  // clk side. The request synchronizer and ack_clk are kept out of rst_n:
+  // a request that has been carried out stays acknowledged through a core
+  // reset until reg_req falls, so it is not carried out again after the
+  // release. Both follow reg_req from any start state: while reg_req is low
+  // they clear within three clk edges, and with acc_valid held low by the
+  // reset ack_clk can only hold or clear.
+  sync2 #(
+    .RESET(0)
+  ) u_req_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d    (reg_req),
     .q    (req_sync)
   );
@@ -37,11 +44,13 @@ module reg_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_valid <= 1'b0;
-      ack_clk <= 1'b0;
     end else begin
       acc_valid <= access_start;
-      ack_clk <= req_sync & (ack_clk | acc_valid);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ack_clk <= req_sync & (ack_clk | acc_valid);
   end
 
   // the master holds address and data stable while reg_req is high

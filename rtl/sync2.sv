@@ -1,5 +1,7 @@
 module sync2 #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  // 0: the stages have no reset and follow d from any start state
+  parameter bit RESET = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,11 +12,18 @@ module sync2 #(
   logic [WIDTH-1:0] meta;
   logic [WIDTH-1:0] sync;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      meta <= '0;
-      sync <= '0;
-    end else begin
+  if (RESET) begin : g_reset
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        meta <= '0;
+        sync <= '0;
+      end else begin
+        meta <= d;
+        sync <= meta;
+      end
+    end
+  end else begin : g_free
+    always_ff @(posedge clk) begin
       meta <= d;
       sync <= meta;
     end

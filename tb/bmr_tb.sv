@@ -15,8 +15,8 @@ module bmr_tb;
   localparam int MAX_CASES = 96;
   localparam int MAX_WORDS = 1 + MAX_CASES * 1026;
   localparam bit [255:0] TLAST_GOOD = {1'b1, 255'd0};
-  localparam bit [31:0] IDCODE_VALUE = 32'h4B3E_1001;
-  localparam bit [31:0] VERSION_VALUE = 32'h424D_0201;
+  localparam bit [31:0] IDCODE_VALUE = 32'h5B3E_1001;
+  localparam bit [31:0] VERSION_VALUE = 32'h424D_0202;
   localparam int BIST_CYCLES = 10244;
   localparam realtime NEVER = 1.0e18;
 
@@ -837,8 +837,7 @@ module bmr_tb;
       end else begin
         if ($isunknown(reg_ack)) fail("reg_ack unknown");
         if (reg_ack === 1'b1 && !reg_ack_q && !reg_req_q) fail("reg_ack rose without a request");
-        if (reg_ack === 1'b0 && reg_ack_q && reg_req_q && $realtime - core_reset_time > 400.0)
-          fail("reg_ack fell while reg_req was high");
+        if (reg_ack === 1'b0 && reg_ack_q && reg_req_q) fail("reg_ack fell while reg_req was high");
         if (reg_ack === 1'b1 && reg_ack_q && reg_rdata !== reg_rdata_q) fail("reg_rdata changed while reg_ack was high");
         if (reg_ack === 1'b1 && $isunknown(reg_rdata)) fail("reg_rdata unknown while reg_ack is high");
       end
@@ -2138,6 +2137,86 @@ module bmr_tb;
     check_counters("tap");
   endtask
 
+  // A core reset while the master holds reg_req: an acknowledged write of
+  // CONTROL with 0, then from the next reg_clk edge the master drives a write
+  // of WINDOW with reg_req still high, as a master slow to lower it may. rst_n
+  // falls for its minimum length `offset` reg_clk edges after reg_req rose,
+  // before, during or after the acknowledge, and reg_req falls `hold` edges
+  // after reg_ack rose. reg_ack must rise once, and the WINDOW write, never
+  // requested, must not be carried out. CONTROL holds 0 only if the write
+  // was carried out after the release, which its acknowledge then follows.
+  task automatic held_request_core_reset(int offset, int hold);
+    int rises, waited, after;
+    bit ack_q;
+    realtime ack_time, release_time;
+    wait (!reg_port_busy);
+    reg_port_busy = 1;
+    @(posedge reg_clk);
+    #2;
+    reg_addr = REG_CONTROL;
+    reg_write = 1;
+    reg_wdata = 32'h0;
+    @(posedge reg_clk);
+    #2;
+    reg_req = 1;
+    rises = 0;
+    ack_q = 0;
+    ack_time = NEVER;
+    release_time = NEVER;
+    fork
+      begin
+        repeat (offset) @(posedge reg_clk);
+        #3;
+        core_reset_assert();
+        #(CORE_RESET_NS);
+        rst_n = 1;
+        release_time = $realtime;
+      end
+      begin
+        after = -1;
+        waited = 0;
+        while (after < hold) begin
+          @(posedge reg_clk);
+          if (reg_ack === 1'b1 && !ack_q) begin
+            rises++;
+            if (rises == 1) begin
+              ack_time = $realtime;
+              after = 0;
+            end
+          end else if (after >= 0) begin
+            after++;
+          end
+          ack_q = reg_ack === 1'b1;
+          if (after == 1) begin
+            #2;
+            reg_addr = REG_WINDOW;
+            reg_wdata = 32'h0033_0064;
+          end
+          if (++waited > 400) begin
+            fail($sformatf("held request, core reset after %0d edges: no reg_ack", offset));
+            break;
+          end
+        end
+      end
+    join
+    #2;
+    reg_req = 0;
+    // reg_ack falls, and rises no more
+    repeat (30) begin
+      @(posedge reg_clk);
+      if (reg_ack === 1'b1 && !ack_q) rises++;
+      ack_q = reg_ack === 1'b1;
+    end
+    if (ack_q) fail($sformatf("held request, core reset after %0d edges: reg_ack still high 30 edges after reg_req fell", offset));
+    if (rises != 1)
+      fail($sformatf("held request, core reset after %0d edges, reg_req held %0d edges: reg_ack rose %0d times",
+                     offset, hold, rises));
+    reg_port_busy = 0;
+    reg_expect(REG_WINDOW, 32'h01FF_0000);
+    reg_expect(REG_CONTROL, ack_time > release_time ? 32'h0 : 32'h3);
+    if (ack_time > release_time) reg_write_word(REG_CONTROL, 32'h3);
+  endtask
+
   task automatic test_resets();
     bit [31:0] data;
     bit done;
@@ -2310,6 +2389,15 @@ module bmr_tb;
     for (int i = 0; i < 2; i++) random_oct_pair(0);
     wait_idle(3 * INTERVAL_LIMIT + 6000, "after all resets");
     check_counters("all resets");
+
+    // core resets while the master holds an acknowledged request
+    wait_idle(2 * INTERVAL_LIMIT + 6000, "before held requests");
+    for (int offset = 0; offset < 10; offset++) held_request_core_reset(offset, 20);
+    held_request_core_reset(6, 12);
+    held_request_core_reset(8, 12);
+    for (int i = 0; i < 2; i++) random_oct_pair(0);
+    wait_idle(2 * INTERVAL_LIMIT + 6000, "after held requests");
+    check_counters("held requests");
     reg_expect(REG_ERROR, {29'd0, error_expect});
   endtask
 
