@@ -11,13 +11,21 @@ PICTURES := $(BUILD)/pictures
 
 RTL_FILES := rtl/bmr_pkg.sv $(filter-out rtl/bmr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FLOORPLAN_SCRIPTS := flow/config.mk $(addprefix flow/,outline.tcl floorplan.tcl scan_nets.tcl scan_swap.tcl macros.tcl read_registers.tcl rows.tcl tracks.tcl routing.tcl pdn.tcl write_def.tcl)
+PLACE_SCRIPTS := $(addprefix flow/,scan_stitch.tcl spares.tcl pins.tcl place_repair.tcl)
+CTS_SCRIPTS := $(addprefix flow/,clock_tree.tcl cts_repair.tcl)
+ROUTE_SCRIPTS := flow/global_route.tcl flow/decaps.tcl tools/route_repair.tcl
 
 TEST ?= regs
 SEED ?= 1
 
-.PHONY: synth final sim bench ci model-check bench-check FORCE
+.PHONY: synth floorplan place cts route final sim bench ci model-check bench-check early floorplan-check equivalence slack-check FORCE
 .DELETE_ON_ERROR:
 synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.def
+place: $(REPORTS)/setup.rpt $(PICTURES)/placement.png
+cts: $(REPORTS)/cts/fast/setup.rpt
+route: $(REPORTS)/route/fast/setup.rpt
 final: $(BUILD)/final.gds
 
 # A stage runs again when the digest of its inputs changes. Dates do not
@@ -34,6 +42,76 @@ $(BUILD)/synth.key: FORCE
 $(BUILD)/synth.v: $(BUILD)/synth.key
 	$(call synthesize,$(BUILD))
 
+$(BUILD)/floorplan.key: $(BUILD)/synth.v FORCE
+	@$(call digest,$< $(SDC_FILES) $(FLOORPLAN_SCRIPTS),$(call layout,x))
+
+$(BUILD)/floorplan.def: $(BUILD)/floorplan.key
+	rm -rf $(LAYOUT)
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(call layout,-j1 do-1_synth do-floorplan)
+	$(call write_def,$(RESULTS)/1_synth.odb,$(BUILD)/synth.def)
+	$(call write_def,$(RESULTS)/2_floorplan.odb,$@)
+
+$(BUILD)/place.key: $(BUILD)/floorplan.key FORCE
+	@$(call digest,$< $(PLACE_SCRIPTS),$(call layout,x))
+
+$(BUILD)/place.def: $(BUILD)/place.key $(BUILD)/floorplan.def
+	$(call layout,-j1 do-place)
+	$(call write_def,$(RESULTS)/3_place.odb,$@)
+
+$(BUILD)/report.key: $(BUILD)/place.def FORCE
+	@$(call digest,$< $(SDC_FILES) flow/place_report.tcl,$(call place_report,x,x))
+
+$(REPORTS)/setup.rpt: $(BUILD)/report.key
+	mkdir -p $(@D)
+	$(call place_report,$(BUILD)/place.def,$(@D))
+
+$(BUILD)/pictures.key: $(BUILD)/place.def FORCE
+	@$(call digest,$< flow/pictures.tcl,pictures)
+
+$(PICTURES)/placement.png: $(BUILD)/pictures.key
+	mkdir -p $(@D)
+	PLACE_DEF=$(BUILD)/place.def PICTURE_DIR=$(@D) QT_QPA_PLATFORM=offscreen openroad -exit flow/pictures.tcl
+
+$(BUILD)/cts.key: $(BUILD)/place.key FORCE
+	@$(call digest,$< $(CTS_SCRIPTS),$(call layout,x))
+
+$(BUILD)/cts.def: $(BUILD)/cts.key $(BUILD)/place.def
+	$(call layout,-j1 do-cts)
+	$(call write_def,$(RESULTS)/4_cts.odb,$@)
+
+$(BUILD)/cts_report.key: $(BUILD)/cts.def FORCE
+	@$(call digest,$< $(SDC_FILES) flow/stage_report.tcl,$(call stage_report,x,x,x,estimated))
+
+$(REPORTS)/cts/fast/setup.rpt: $(BUILD)/cts_report.key
+	mkdir -p $(REPORTS)/cts
+	$(call stage_report,$(RESULTS)/4_cts.odb,$(REPORTS)/cts,slow,estimated)
+	$(call stage_report,$(RESULTS)/4_cts.odb,$(REPORTS)/cts,fast,estimated)
+
+# global route, detailed route with repair on extracted wires, and fill
+$(BUILD)/route.key: $(BUILD)/cts.key FORCE
+	@$(call digest,$< $(ROUTE_SCRIPTS),$(call layout,x))
+
+$(BUILD)/route.def: $(BUILD)/route.key $(BUILD)/cts.def
+	$(call layout,-j1 do-route)
+	$(call write_def,$(RESULTS)/5_route.odb,$@)
+
+$(BUILD)/route_report.key: $(BUILD)/route.def FORCE
+	@$(call digest,$< $(SDC_FILES) flow/stage_report.tcl,$(call stage_report,x,x,x,extracted))
+
+$(REPORTS)/route/fast/setup.rpt: $(BUILD)/route_report.key
+	mkdir -p $(REPORTS)/route
+	$(call stage_report,$(BUILD)/route.def,$(REPORTS)/route,slow,extracted)
+	$(call stage_report,$(BUILD)/route.def,$(REPORTS)/route,fast,extracted)
+
+$(BUILD)/final.gds: $(BUILD)/route.def
+	$(call layout,-j1 do-finish do-gds)
+	cp $(RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(LAYOUT)/reports/ihp-sg13g2/bmr/base/spares.csv $(BUILD)/spares.csv
+	cp $(RESULTS)/6_final.gds $@
+
 sim:
 	@test -f tb/sim.f || { echo "tb/sim.f is missing"; exit 1; }
 	$(call simulate,$(TEST))
@@ -41,6 +119,10 @@ sim:
 bench:
 	@test -f tb/sim.f || { echo "tb/sim.f is missing"; exit 1; }
 	$(call simulate,workload)
+
+# placed netlist, with scan, for the equivalence check
+$(BUILD)/place.v: $(BUILD)/place.def
+	$(call write_netlist,$(RESULTS)/3_place.odb,$@)
 
 # Checks that CI runs on every landing, side by side with their output held
 # until each target ends. Make gives a free job slot to the first target in
@@ -51,10 +133,10 @@ CI_JOBS ?= 8
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target CI_STAGED=1 ci-checks
 
-CI_LATER := layout-signoff reset-hold-check floorplan-check gating-check x-check scan-check \
-	route-check power-check clock-check final-checks utilization-check power-taps-check \
-	fault-checks pin-check spare-check endpoint-check eco-wire-check base-gds-check mask-xor
-ci-checks: bench-check final model-check $(CI_LATER)
+CI_LATER := layout-signoff reset-hold-check early floorplan-check equivalence slack-check gating-check x-check scan-check \
+	route-check power-check clock-check final-equivalence final-checks utilization-check power-taps-check \
+	fault-checks pin-check spare-check
+ci-checks: bench-check final model-check place $(CI_LATER)
 
 # The mutant check's analysis of a survivor stops at a fixed limit of CPU
 # time, which it exceeds on a loaded machine (runs m3 and c1). In CI only the
@@ -70,16 +152,23 @@ model-check:
 bench-check:
 	signoff run signoff/bmr.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-# the floorplan of the base, which the ECO keeps
-.PHONY: floorplan-check
-floorplan-check: base
-	FLOORPLAN_DEF=$(BASE_BUILD)/place.def openroad -exit -no_init scripts/check_floorplan.tcl
+early: $(BUILD)/place.def
+	signoff run signoff/bmr.toml -j 4 --early $(BUILD)/place.def
+
+floorplan-check: $(BUILD)/place.def
+	FLOORPLAN_DEF=$(BUILD)/place.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+equivalence: $(BUILD)/place.v
+	$(call equivalence,$(BUILD)/place.v,$(BUILD)/hints)
+
+slack-check: $(REPORTS)/setup.rpt
+	scripts/check_slack.sh $(REPORTS)/setup.rpt signoff/pending
 
 # own checks of the netlist and in simulation; the inputs can be overridden
 # to run a check on a bad copy
 .PHONY: gating-check x-check scan-check route-check
-GATING_NETLISTS ?= $(BUILD)/final.v $(BUILD)/synth.v
-CHECK_NETLIST ?= $(BUILD)/final.v
+GATING_NETLISTS ?= $(BUILD)/place.v $(BUILD)/synth.v
+CHECK_NETLIST ?= $(BUILD)/place.v
 X_CHECK_BENCH ?= tb/x_check_tb.sv
 
 gating-check: $(GATING_NETLISTS)
@@ -142,27 +231,28 @@ layout-signoff: $(BUILD)/final.gds
 power-taps-check: $(BUILD)/final.gds
 	python3 scripts/power_taps.py $(BUILD)/final.def --check signoff/bmr.toml
 
-# the final DEF is written with the GDS
-$(BUILD)/final.def: $(BUILD)/final.gds ;
+# the final DEF and the spare list are written with the GDS
+$(BUILD)/final.def $(BUILD)/spares.csv: $(BUILD)/final.gds ;
 
 $(BUILD)/final.spef: $(BUILD)/final.gds
 	cp $(RESULTS)/6_final.spef $@
 
-# routed layout, and the spare clusters with the decap density
+# routed layout, and the congestion of a global route of the tree's database
 .PHONY: routed-pictures
-routed-pictures: $(PICTURES)/layout.png $(PICTURES)/spares.png
+routed-pictures: $(PICTURES)/layout.png $(PICTURES)/congestion.png
 
 $(PICTURES)/layout.png: $(BUILD)/final.def flow/route_pictures.tcl
 	mkdir -p $(@D)
 	ROUTED_DEF=$(BUILD)/final.def PICTURE_DIR=$(@D) QT_QPA_PLATFORM=offscreen openroad -exit flow/route_pictures.tcl
 
-# every stage from synthesis, the views, the own scripts and the full sign-off
-own-checks: final-checks clock-check utilization-check power-check power-taps-check reset-hold-check \
-	pin-check spare-check fault-checks endpoint-check eco-wire-check base-gds-check mask-xor
+$(PICTURES)/congestion.png: $(BUILD)/cts.def flow/congestion_picture.tcl flow/routing.tcl flow/global_route.tcl
+	mkdir -p $(@D)
+	TREE_DEF=$(BUILD)/cts.def PICTURE_DIR=$(@D) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit flow/congestion_picture.tcl
 
-# the sign-off also reads the 2.1 synthesized netlist, which no other
-# prerequisite of this target builds since the head stopped laying out its
-# own netlist (run f12 stopped on its absence)
+# every stage from synthesis, the views, the own scripts and the full sign-off
+own-checks: final-checks final-equivalence clock-check utilization-check power-check power-taps-check reset-hold-check \
+	pin-check spare-check fault-checks
+
 signoff: final $(BUILD)/synth.v handoff handoff-read routed-pictures own-checks
 	signoff run signoff/bmr.toml
 	$(MAKE) ir-map
@@ -177,12 +267,9 @@ ir-map:
 		--png $(CHECK_LOGS)/final/ir_map.png --report $(CHECK_LOGS)/final/ir_map.txt
 
 # own checks of the routed block, and the hand-off views
-include scripts/releases.mk scripts/eco.mk scripts/netsim.mk scripts/layout_checks.mk scripts/power.mk scripts/handoff.mk scripts/spares.mk
+include scripts/netsim.mk scripts/layout_checks.mk scripts/power.mk scripts/handoff.mk scripts/spares.mk scripts/releases.mk
 
-# The final netlist against the RTL, with scan held off and the spares
-# renamed by the register map. On release 2.1 it ended undecided after its
-# hour (1,184 points open, run o6), so it is run by hand and neither CI nor
-# make signoff calls it; the sign-off's equiv and rtl checks stand beside it.
+# the final netlist against the RTL, with scan held off
 .PHONY: final-equivalence
-final-equivalence: $(FINAL_NETLIST) $(BUILD)/synth.v $(ECO_WORK)/registers.txt
-	REGISTER_MAP=$(ECO_WORK)/registers.txt $(call final_equivalence,$(FINAL_NETLIST),$(BUILD)/hints)
+final-equivalence: $(FINAL_NETLIST) $(BUILD)/synth.v
+	$(call final_equivalence,$(FINAL_NETLIST),$(BUILD)/hints)

@@ -1,3 +1,7 @@
+# Not read by the head's Makefile. These are the targets of release 2.1's
+# metal-only change on the spares of release 2.0, and they run at commit
+# 40311ef, whose Makefile includes this file (make release-2.1 builds and
+# signs that release). Release 2.2 and later lay out their own RTL.
 # Release 2.1, made on the spares of the routed release 2.0 database in
 # metal and via layers alone. The base is rebuilt by make base; the change
 # list in eco/ is mapped onto its spares, and the router connects and routes

@@ -84,7 +84,7 @@ netlist-fault-check: $(FINAL_NETLIST)
 # The flag's chain position captures the output handshake in one capture
 # cycle, loaded with out_tvalid set. Positions come from tracing the chains.
 CAPTURE_VALID ?= u_egress.out_tvalid$$_DFFE_PP0P_
-CAPTURE_FLAG ?= spare_00_sdfrbp_1_a1
+CAPTURE_FLAG ?= u_regs.error[2]$$_DFF_PP0_
 .PHONY: scan-capture-check
 scan-capture-check: $(FINAL_NETLIST)
 	mkdir -p $(FINAL_LOGS)

@@ -68,3 +68,21 @@ base: base-tree base-record
 # same tree, with its log there
 release-2.0: base-tree base-record
 	$(MAKE) --no-print-directory -C $(BASE_TREE) signoff THREADS=$(BASE_THREADS) 2>&1 | tee $(BASE_TREE)/build/release.log
+
+# Release 2.1 is commit 40311ef: release 2.0 rebuilt by make base and changed
+# on its spares in metal and via layers alone, with the scripts of
+# scripts/eco.mk, which that commit's Makefile includes. Its make signoff
+# runs in a detached work tree of that commit, with THREADS 4 as make base
+# requires, and leaves its log there.
+RELEASE_2_1_COMMIT := 40311ef
+RELEASE_2_1_TREE := build/releases/$(RELEASE_2_1_COMMIT)
+
+.PHONY: release-2.1
+release-2.1:
+	@if [ "$$(git -C $(RELEASE_2_1_TREE) rev-parse --short=7 HEAD 2>/dev/null)" != "$(RELEASE_2_1_COMMIT)" ]; then \
+		git worktree remove --force $(RELEASE_2_1_TREE) 2>/dev/null || rm -rf $(RELEASE_2_1_TREE); \
+		git worktree prune; mkdir -p $(dir $(RELEASE_2_1_TREE)); \
+		git worktree add --detach $(RELEASE_2_1_TREE) $(RELEASE_2_1_COMMIT); \
+	fi
+	mkdir -p $(RELEASE_2_1_TREE)/build
+	$(MAKE) --no-print-directory -C $(RELEASE_2_1_TREE) signoff THREADS=$(BASE_THREADS) 2>&1 | tee $(RELEASE_2_1_TREE)/build/release.log

@@ -162,37 +162,3 @@ name = ["reg_*"]
 modes = ["capture", "shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
-
-# Release 2.1 is a change of metal and via layers on the routed database of
-# release 2.0, rebuilt by make base from its commit and checked against the
-# final DEF of its release run.
-[frozen]
-start = "build/releases/c6f7e23/build/bmr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-# the layers kept as they are; Metal1 to Metal5 and Via1 to Via4 may change
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 2.1 adds the output-held flag and the version words on spare cells of release 2.0, with new wires and vias on Metal1 to Metal5 alone"
-
-# Goals of the ECO, set from trial t1 before the recorded run: no cell added,
-# removed, moved or resized, and the 34 nets whose pins changed, one held net
-# that the router patched at a pin access beside them, and 5 more for such
-# patches.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 40
