@@ -1016,8 +1016,11 @@ Resets
 
 Every reset is asserted asynchronously and is active low. The minimum
 lengths count with all three clocks running, because rst_n must last until
-both other domains have seen the clk side's acknowledges fall, and
-reg_rst_n must clear its release synchronizer.
+the TAP has seen the BIST acknowledge, running and done fall, and reg_rst_n
+must clear its release synchronizer. Each clock may run slower than the
+periods in Clocks, at any ratio to the others. rst_n must then last at
+least 32 clk periods and two tck periods, reg_rst_n four reg_clk periods
+and trst_n 50 ns.
 
 At power-up all three resets are held low until the supply and the clocks
 are stable, and each for at least its minimum length after that. The
@@ -1039,13 +1042,20 @@ ref_tready and out_tvalid stay low until both histograms have been cleared,
      - Every pair in flight is dropped and an output A-line ends at once
        without TLAST. The registers and the sequence count return to their
        reset values, and a pending or running BIST is abandoned with its
-       result cleared. A register request is not acknowledged during the
-       reset and is carried out after it if reg_req is still high. Both
-       stream sources must restart at beat 0 of the same pair.
+       result cleared. No register access is carried out during the reset.
+       A request already carried out keeps its acknowledge, which rises
+       during the reset if need be and stays high until reg_req falls, and
+       is not carried out again. One not yet carried out, or raised during
+       the reset, is carried out and acknowledged after the release, against
+       the reset values, if reg_req is still high. reg_ack never falls while
+       reg_req is high, and each request is acknowledged once. Both stream
+       sources must restart at beat 0 of the same pair.
    * - reg_rst_n
-     - reg_ack falls and reg_rdata returns to 0. The clk side finishes a
-       transfer in progress and waits for reg_req to fall, which the master
-       must do in its own reset.
+     - reg_ack falls and reg_rdata returns to 0. The master must lower
+       reg_req in its own reset, at least three clk periods before the
+       release, so that reg_ack does not rise after the release without a
+       request. A transfer whose reg_req falls before reg_ack rises may or
+       may not take effect.
    * - trst_n
      - The TAP enters Test-Logic-Reset with IDCODE selected. A BIST run
        that was started goes on, and its result stays in BIST_RESULT.
@@ -1146,7 +1156,8 @@ Shift-IR and Shift-DR. It has no output enable.
      - bypass
    * - 0b1000
      - BIST_START
-     - bypass. Run-Test/Idle with this instruction requests a BIST run.
+     - bypass. Entering Run-Test/Idle with this instruction requests a BIST
+       run, and TCK must then run for at least four more cycles (below).
    * - 0b1001
      - BIST_STATUS
      - 18 bits: 15:0 fail bits, 16 done, 17 running
@@ -1192,10 +1203,14 @@ for zeros and 0x55555555 for ones). In each pass the single-port macros and
 port A of the two-port macros run first, then port B. A run goes as
 follows:
 
-1. Shift BIST_START into the instruction register and enter Run-Test/Idle.
-   The request is held in tck until the clk side takes it.
-2. The block admits no new pair. A pair that has begun on either stream is
-   filled in full, and every pair in flight is sent in full.
+1. Shift BIST_START into the instruction register, enter Run-Test/Idle and
+   give at least four more TCK cycles before TCK stops. For a start made
+   during rst_n they count from its release. The interface description
+   (Test access port) gives the rule for a slower clk and for starts in
+   quick succession.
+2. Admission closes two clk cycles after the start becomes pending. A pair
+   that has begun on either stream by then is filled in full, and every
+   pair in flight is sent in full.
 3. The BIST runs for 10,244 clk cycles (64.0 us at 160 MHz), both
    histograms are cleared and every slot is emptied, and the streams open
    again. The wait of the test program counts from the end of the last

@@ -213,8 +213,8 @@ Register port
 
 The register port is a four-phase handshake on reg_clk:
 
-1. The master drives reg_addr, reg_write and reg_wdata, and then raises
-   reg_req. It holds all four until reg_ack rises.
+1. The master drives reg_addr, reg_write and reg_wdata, and raises reg_req
+   at a later reg_clk edge. It holds all four until reg_ack rises.
 2. The block performs the access on ``clk`` and raises reg_ack. reg_rdata is
    valid from the edge on which reg_ack rises until reg_ack falls.
 3. The master lowers reg_req.
@@ -248,10 +248,12 @@ rise of reg_ack.
      - STATUS
      - read
      - 0x00000000
-     - 0 a pair is in flight, 1 BIST pending or running, 2 BIST done,
-       3 BIST failed on some macro, 4 streams open to a new pair (set once
-       the histograms are cleared after reset, so an idle block reads
-       0x00000010)
+     - 0 a pair is in flight, from the clk edge that accepts its first beat
+       to the edge on which PAIR_COUNT counts it, 1 BIST pending or running,
+       2 BIST done, 3 BIST failed on some macro, 4 streams open to a new
+       pair (a slot is free, the histograms are clear and no BIST is
+       pending), clear while a pair is being filled. An idle block reads
+       0x00000010 once the histograms are cleared after reset.
    * - 0x03
      - ERROR
      - read, write 1 to clear
@@ -312,18 +314,27 @@ Concurrent requests
      - Each sees the sum of all earlier pixels of that bin. The result
        equals the sum taken in pixel order.
    * - A register request during rst_n
-     - It is not acknowledged until rst_n has been released. It is then
-       carried out against the reset values.
+     - No access is carried out during rst_n. A request already carried out
+       when rst_n is asserted keeps its acknowledge. reg_ack rises by the
+       third reg_clk edge after the access, during the reset if need be,
+       and stays high until reg_req falls, and the access is not repeated
+       after the release. A request not yet carried out, or raised during
+       rst_n, is not acknowledged during the reset. It is carried out after
+       the release, against the reset values, if reg_req is still high.
+       reg_ack never falls while reg_req is high, and each request is
+       acknowledged once.
    * - A BIST start while pairs are in flight, or while only one stream has
        begun a pair
-     - The pair that has begun is filled in full, every pair in flight is
+     - The pair that has begun, or that begins in the two clk cycles after
+       the start becomes pending, is filled in full, every pair in flight is
        sent in full, and then the BIST runs. The streams reopen once the
        histograms have been cleared after it.
    * - A BIST start while a BIST run is in progress
      - The new start is held pending and the run in progress completes.
        Its result is then cleared, and a new full run starts after the
        histograms have been cleared. STATUS bit 1 stays set until the new
-       run ends, and the result then held is that of the new run.
+       run ends, and the result then held is that of the new run. Further
+       starts while one is pending add no run.
    * - One stream far ahead of the other
      - The stream that is ahead stalls after 256 beats of the open pair.
 
@@ -353,8 +364,10 @@ edge of TCK and is 0 outside the Shift-IR and Shift-DR states.
      - bypass (1 bit)
    * - 0b1000
      - BIST_START
-     - bypass (1 bit); entering Run-Test/Idle with this instruction requests
-       a BIST run
+     - bypass (1 bit). Entering Run-Test/Idle with this instruction
+       requests a BIST run. The request crosses to clk in the four TCK
+       cycles after the entry, so TCK must run for at least four more
+       cycles, in any state.
    * - 0b1001
      - BIST_STATUS
      - status (18 bits): 15:0 fail bits, 16 done, 17 running. The fail
@@ -366,6 +379,17 @@ edge of TCK and is 0 outside the Shift-IR and Shift-DR states.
 Other codes select the bypass register. The block has no board-level pins, so
 EXTEST and SAMPLE/PRELOAD select the bypass register and the chip's boundary
 register is left to the pad ring.
+
+The four TCK cycles of a BIST start hold with clk at 160 MHz, for a start
+entered at least two TCK cycles after the previous request was withdrawn.
+For a start made during rst_n they count from its release. In general the
+TAP raises the request at the first TCK edge after the entry, or at the
+third after the previous request's acknowledge has fallen if that is later.
+clk acknowledges it on its third edge after that, or on its fifth after the
+release of rst_n, and the TAP withdraws it on the third TCK edge after the
+acknowledge. TCK must run until then. If it stops before the request is
+raised, the run waits for TCK. If it stops between the two, the run comes,
+but the request stays raised and a later rst_n alone starts another run.
 
 The identification register reads 0x4B3E1001: version 0x4 in 31:28, part
 number 0xB3E1 in 27:12, manufacturer field 0 in 11:1, and 1 in bit 0. The

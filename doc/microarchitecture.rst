@@ -116,7 +116,7 @@ Conventions
 
 Every ``clk`` domain flop is reset by ``rst_n`` (active low, asynchronous
 assertion, from ``reset_sync``) unless it holds only data that a valid bit
-qualifies. Unit ports are active high. A unit receives its clock through its
+qualifies, or belongs to the register port's handshake (below). Unit ports are active high. A unit receives its clock through its
 coarse gate in ``bmr``, and ``slot_ctrl`` opens that gate one cycle before it
 raises the unit's ``start``.
 
@@ -383,7 +383,13 @@ result.
 (``acc_valid``, ``acc_write``, ``acc_addr``, ``acc_wdata``) to ``regs``,
 captures ``acc_rdata`` in the same cycle into a flop with no reset, raises the
 ``clk`` side acknowledge, and captures the read data into reg_clk flops on the
-synchronized rise of that acknowledge. ``regs`` holds CONTROL, WINDOW, ERROR,
+synchronized rise of that acknowledge. The request synchronizer and the
+``clk`` side acknowledge (``ack_clk``) have no reset. ``ack_clk`` is set by
+the access and cleared once the synchronized reg_req is low, and a core
+reset, which holds ``acc_valid`` low, leaves it set while reg_req stays
+high, so a request already carried out is not carried out again after the
+release. Both clear within three ``clk`` edges of reg_req falling from any
+start state. ``regs`` holds CONTROL, WINDOW, ERROR,
 PAIR_COUNT and LAST_RECORD and reads STATUS and BIST_RESULT from
 ``slot_ctrl`` and ``mbist``.
 

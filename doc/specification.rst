@@ -438,14 +438,19 @@ Clocks and resets
      - trst_n
      - test access port
 
+Each clock may run slower, at any ratio to the others. rst_n must then
+last at least 32 clk periods and two tck periods, reg_rst_n four reg_clk
+periods and trst_n 50 ns. The TCK cycles that a BIST start needs with a
+slower clk are given in the interface description (Test access port).
+
 The three clocks are asynchronous to each other. Crossings are the register
 handshake (request and acknowledge through two-flop synchronizers, with
 address, data and read data held stable and qualified by them) and the BIST
 request, acknowledge and status between ``tck`` and ``clk``.
 
 rst_n and reg_rst_n are asserted asynchronously and released through a
-two-flop synchronizer in their own domain. In test_mode the synchronizer is
-bypassed and rst_n drives the resets directly. trst_n acts on the TAP
+two-flop synchronizer in their own domain. In test_mode the synchronizers are
+bypassed and each reset pin drives its domain's resets directly. trst_n acts on the TAP
 directly, on assertion and release.
 
 .. list-table:: Resets applied alone
@@ -461,26 +466,34 @@ directly, on assertion and release.
        to their reset values and the sequence count to 0. A pending or
        running BIST is abandoned and its result cleared. cur_tready,
        ref_tready and out_tvalid are low from assertion until both histograms
-       have been cleared, 270 cycles or less after release. A register
-       request is not acknowledged during the reset. One that was in progress
-       is carried out again after release if reg_req is still high, which is
-       harmless because a write of the same value has the same effect.
-       Both sources must restart at beat 0 of the same pair.
+       have been cleared, 270 cycles or less after release. No register
+       access is carried out during the reset. A request already carried
+       out keeps its acknowledge. reg_ack rises by the third reg_clk edge
+       after the access, during the reset if need be, and stays high until
+       reg_req falls, and the access is not repeated. A request not yet
+       carried out, or raised during the reset, is not acknowledged during
+       it and is carried out after the release, against the reset values,
+       if reg_req is still high. reg_ack never falls while reg_req is high,
+       and each request is acknowledged once. Both sources must restart at
+       beat 0 of the same pair.
    * - reg_rst_n
      - 160 ns (4 reg_clk periods)
-     - reg_ack falls and reg_rdata returns to 0. The ``clk`` side finishes a
-       transfer in progress and waits for reg_req to fall, which the master
-       must do in its own reset.
+     - reg_ack falls and reg_rdata returns to 0. The master must lower
+       reg_req in its own reset, at least three clk periods before the
+       release, so that reg_ack does not rise after the release without a
+       request. A transfer whose reg_req falls before reg_ack rises may or
+       may not take effect.
    * - trst_n
      - 50 ns (1 tck period)
      - The TAP enters Test-Logic-Reset with IDCODE selected. A BIST run that
        was started continues, and its result stays in the BIST_RESULT
        register.
 
-The minimum lengths cover the synchronizers that each reset must clear: 200 ns
-is two reg_clk and two tck periods with margin, so both other domains have
-seen the ``clk`` side's acknowledges fall, and 160 ns is the two-flop
-release synchronizer of reg_clk with margin.
+The minimum lengths cover the synchronizers that each reset must clear.
+200 ns is two tck periods with margin, so the TAP has seen the BIST
+acknowledge, running and done fall before the release. rst_n reaches
+nothing in the reg_clk domain. 160 ns is the two-flop release synchronizer
+of reg_clk with margin.
 
 The clock tree is held to three targets of its own at the slow corner,
 measured as the mean of early and late arrival at each clock pin. The clk
@@ -671,19 +684,23 @@ together, and then port B of the two-port macros.
 A macro fails if any bit of any read differs from the expected word. The read
 check has three stages: the macro's read register, a compare stage placed
 beside each macro that registers one mismatch bit for it, and the result. A
-run ends only after its last read has passed all three. It keeps the engine
-busy (BIST_STATUS bit 17 and STATUS bit 1) for 10,244 clk cycles. ``mbist``
+run ends only after its last read has passed all three. The run takes
+10,244 clk cycles (BIST_STATUS bit 17). STATUS bit 1 is also set while the
+start is pending, 10,249 cycles in all from an idle block. ``mbist``
 holds MEN and BIST_MEN low for one cycle on either side of every change of
 BIST_EN.
 
-A BIST start is requested through the TAP. Once it is pending, no new pair
-is admitted: a pair whose first beat has been accepted on either stream is
-filled in full, and every pair in flight finishes, including its output.
-Then ``mbist`` runs, both histograms are cleared, every slot is marked empty,
-and the streams open again. The start request is held on the ``tck`` side
-until the ``clk`` side acknowledges it, so a core reset does not lose a
-request made during it. A core reset during a run abandons it and clears
-its result, and trst_n leaves a run and its result in place.
+A BIST start is requested through the TAP. Admission closes two clk cycles
+after a start becomes pending. A pair whose first beat has been accepted on
+either stream by then is filled in full, and every pair in flight finishes,
+including its output. STATUS bit 4 clears one cycle after bit 1 sets, so a
+read can see both set once. Then ``mbist`` runs, both histograms are
+cleared, every slot is marked empty, and the streams open again. A start
+made while the histograms are being cleared waits until the clear ends.
+The start request is held on the ``tck`` side until the ``clk`` side
+acknowledges it, so a core reset does not lose a request made during it. A
+core reset during a run abandons it and clears its result, and trst_n
+leaves a run and its result in place.
 
 Power
 -----
