@@ -600,6 +600,73 @@ global route after placement. Area is placed standard cells, macros apart.
      - 0
      - 1.815
      - f11_release_2.1.rst
+   * - r9
+     - release 2.2 at f3b6dfd
+     - GDS, laid out anew with the flow of release 2.0; 2 tracks of
+       overflow before detailed routing, 0 router violations
+     - -0.004 (placed estimate)
+     - -0.004
+     - +0.104 (stage report, fast)
+     - 0 (first pass)
+     - 0
+     - 1.808 (sign-off's cell area, f14)
+     - f14_release_2.2.rst
+   * - q1
+     - release 2.2, layout r9
+     - sign-off slack and electrical checks (called s1 in the message of
+       commit 468a293)
+     - +0.296 (sign-off, func and bist)
+     - 0
+     - +0.088 (sign-off, fast)
+     -
+     -
+     -
+     - f14_release_2.2.rst
+   * - o7
+     - release 2.2, layout r9
+     - own checks in the working checkout, final netlist proven equal to
+       the RTL; all passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - f14_release_2.2.rst
+   * - f14
+     - release 2.2 at 0210f2e, layout r9
+     - full sign-off with --record: SIGNOFF PASS (29 passed), mutants 26 of
+       30; 28 minutes
+     - +0.296 (func and bist)
+     - 0
+     - +0.088 (fast)
+     -
+     - 0 (sign-off, f14)
+     - 1.808
+     - f14_release_2.2.rst
+   * - h6
+     - release 2.2, layout r9
+     - hand-off views written and read; comparison passed in func and
+       shift (34 rows each); IR map 0.893% at 1.25 times full load
+     -
+     -
+     -
+     -
+     -
+     -
+     - f14_release_2.2.rst
+   * - c10
+     - release 2.2 at 302fd2d
+     - CI trial in a fresh clone with an empty HOME beside run f14: layout
+       rebuilt, placed and final netlists proven equal to the RTL, every
+       check passed, rc 0 in 1,637 s; mutants 26 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     - f14_release_2.2.rst
 
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the
@@ -633,3 +700,10 @@ green, macros in blue, spare clusters in yellow, the three that release 2.1
 used in red, the changed nets' wires in magenta) and ir_map_e2.png (static
 drop at 1.25 times full load, from the IR check of run f11). runs/signoff.csv
 now holds the figures of run f11.
+
+Pictures of layout r9 (release 2.2), drawn in the working checkout on
+2026-12-25: layout_r9.png and layout_small_r9.png (the routed block),
+congestion_r9.png (a global route of its tree's database by OpenROAD with
+the flow's layer settings) and ir_map_r9.png (static drop at 1.25 times
+full load, from the IR check of run f14). runs/signoff.csv now holds the
+figures of run f14.

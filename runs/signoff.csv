@@ -8,21 +8,21 @@ bmr,bench_latency_cycles,981
 bmr,bench_pair_cycles,632
 bmr,bench_power_end_ns,88509.4
 bmr,bench_power_start_ns,58509.4
-bmr,cell_area_um2,1.81462e+06
+bmr,cell_area_um2,1.80834e+06
 bmr,core_area_um2,5.44836e+06
 bmr,die_area_um2,5.55305e+06
-bmr,excepted_endpoints,3604
+bmr,excepted_endpoints,3596
 bmr,exceptions,22
-bmr,hold_slack_ns,0.091679
+bmr,hold_slack_ns,0.087526
 bmr,latency_margin,213
 bmr,max_delays_ns,180.625
 bmr,pair_cycle_margin,280
 bmr,period_ns,6.25
-bmr,power_mw,66.4168
-bmr,setup_slack_ns,0.317649
-bmr,synth_cells,120059
-bmr,timed_endpoints,85792
-bmr,wire_length_um,7.19806e+06
+bmr,power_mw,66.0655
+bmr,setup_slack_ns,0.296313
+bmr,synth_cells,120055
+bmr,timed_endpoints,85788
+bmr,wire_length_um,7.09676e+06
 bmr_eco1,bench_half_end_ns,62284.4
 bmr_eco1,bench_half_start_ns,22284.4
 bmr_eco1,bench_idle_end_ns,15628.1
