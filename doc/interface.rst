@@ -278,7 +278,7 @@ rise of reg_ack.
    * - 0x07
      - VERSION
      - read
-     - 0x424D0201
+     - 0x424D0202
      - fixed word that identifies the release (see Releases)
 
 Bits that a register does not list read 0 and ignore writes. Addresses 0x08
@@ -391,7 +391,7 @@ acknowledge. TCK must run until then. If it stops before the request is
 raised, the run waits for TCK. If it stops between the two, the run comes,
 but the request stays raised and a later rst_n alone starts another run.
 
-The identification register reads 0x4B3E1001: version 0x4 in 31:28, part
+The identification register reads 0x5B3E1001: version 0x5 in 31:28, part
 number 0xB3E1 in 27:12, manufacturer field 0 in 11:1, and 1 in bit 0. The
 manufacturer field is set at chip integration through the ``IDCODE``
 parameter of ``bmr``.
@@ -399,9 +399,13 @@ parameter of ``bmr``.
 Releases
 --------
 
-This description is of release 2.1. Release 2.0 has no output-held bit
-(ERROR bit 2 reads 0 and ignores writes) and differs otherwise only in its
-identification values. Release 1.1 has the function of release 2.0 and
+This description is of release 2.2. Releases 2.1 and earlier differ in
+the register port under rst_n: a core reset clears the clk side of the
+handshake, so reg_ack falls during the reset even while reg_req is high,
+and a request still held after its acknowledge is taken as new after the
+release and carried out with the address and data then driven. Release 2.1
+differs otherwise only in its identification values. Release 2.0 has no
+output-held bit (ERROR bit 2 reads 0 and ignores writes). Release 1.1 has the function of release 2.0 and
 differs from it only in its identification values and scan chain lengths.
 Release 1.0 runs the memory BIST on solid words only, so a run takes 5,123
 clk cycles against 10,244 and misses a bridge between neighbouring bits of
@@ -409,7 +413,8 @@ a word. The March sequence and the run lengths are given in the Test
 section of the specification. In every release the ports, their timing,
 the modes and clocks, the registers other than ERROR and VERSION and the
 TAP instructions are the same, and so is every outcome in the table of
-concurrent requests for the bits that a release has. The integration
+concurrent requests for the bits that a release has, except that of a
+register request during rst_n. The integration
 description gives the chain lengths of each release. Software can tell the
 releases apart by the VERSION register or the identification register.
 
@@ -431,5 +436,8 @@ releases apart by the VERSION register or the identification register.
    * - 2.1
      - 0x424D0201
      - 0x4B3E1001
+   * - 2.2
+     - 0x424D0202
+     - 0x5B3E1001
 
 The identification values are given with the default manufacturer field.

@@ -863,6 +863,12 @@ Releases
      - 10,244
      - 0x424D0201
      - 0x4B3E1001
+   * - 2.2
+     - new layout with the pins of 1.0
+     - as 1.1
+     - 10,244
+     - 0x424D0202
+     - 0x5B3E1001
 
 Release 1.0 runs March C- once, on solid words, and checks each read in two
 stages, from the macro's read register straight into the result. Its BIST
@@ -886,6 +892,11 @@ Release 2.1 adds the output-held bit of ERROR to release 2.0 and changes
 its identification words. It is made as a change to the routed layout of
 release 2.0 in Metal1 to Metal5 and Via1 to Via4 alone, and its new logic
 is built from cells of the spare clusters.
+
+Release 2.2 keeps the register port's handshake through rst_n (Changes
+from release 2.1) and changes the identification words. It is placed and
+routed anew from the RTL with the floorplan, pins, supply taps, top straps,
+spare clusters and decaps of release 2.0.
 
 Changes from release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -916,3 +927,36 @@ the others. Release 2.1 records it in ERROR.
 
 STATUS, the streams, ERROR bits 0 and 1, every other register, the BIST and
 the TAP instructions are those of release 2.0.
+
+Changes from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.1 rst_n resets the clk side of the register handshake. A core
+reset while the master still holds reg_req after reg_ack makes reg_ack fall
+with reg_req high, and after the release the block takes the held reg_req
+as a new request and carries out an access with the address and data that
+the master then drives, which may be those of its next transfer. Release
+2.2 keeps the request synchronizer and the clk side acknowledge out of
+rst_n (Clocks and resets, row rst_n).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - register request held through rst_n after reg_ack
+     - reg_ack falls during the reset; the request is carried out again
+       after the release with the address and data then driven, and
+       acknowledged again
+     - reg_ack stays high until reg_req falls; the request is not carried
+       out again
+   * - VERSION
+     - 0x424D0201
+     - 0x424D0202
+   * - Identification register
+     - 0x4B3E1001 (version field 4)
+     - 0x5B3E1001 (version field 5)
+
+Every register, the streams, the BIST and the TAP instructions are those of
+release 2.1.

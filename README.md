@@ -9,23 +9,91 @@ current A-line by it. It is one flat block in IHP SG13G2 with 16 SRAM macros,
 clocked at 160 MHz at the slow corner (1.08 V, 125 C), on an L-shaped outline
 around the FFT engine.
 
-The head of the repository builds release 2.1: the output-held flag (ERROR
-bit 2) and new version words (VERSION 0x424D0201, IDCODE 0x4B3E1001), made
-as a metal-only ECO on 14 spare cells of the routed release 2.0 database,
-which `make base` rebuilds from commit c6f7e23 and checks against the final
-DEF of its release run f10. Only Metal1 to Metal5 and Via1 to Via4 change.
-Its full sign-off is run f11 and `make signoff` from a clean checkout is run
-f13 (section Release 2.1). Release 2.0 (commit c6f7e23) ended in
-`SIGNOFF OPEN` on the mutant row alone, a fault of the sign-off's fixed
-time limit that signoff/pending records (runs f9 and f10). Release 1.0
-(commit 7694e5b) ended in `SIGNOFF PASS` (run v1). Release 1.1 (commit
-5851abb) ended open on the same row as 2.0 (run f8).
+The head of the repository builds release 2.2: the function of release 2.1
+with the register port's handshake kept through a core reset, so that a
+request already carried out is not carried out again after rst_n, and the
+version words VERSION 0x424D0202 and IDCODE 0x5B3E1001. It is laid out anew
+from synthesis by the flow of release 2.0 (layout r9), and its full
+sign-off is run f14 (section Release 2.2). Release 2.1 (commit 40311ef), a
+metal-only ECO on 14 spare cells of release 2.0, ended in `SIGNOFF OPEN` on
+the mutant row alone (run f11). Release 2.0 (commit c6f7e23) ended open on
+the same row, a fault of the sign-off's fixed time limit (runs f9 and f10).
+Release 1.0 (commit 7694e5b) ended in `SIGNOFF PASS` (run v1). Release 1.1
+(commit 5851abb) ended open on the same row as 2.0 (run f8).
 
-![routed block](runs/layout_small.png)
+![routed block, layout r9](runs/layout_small_r9.png)
+
+## Release 2.2
+
+Release 2.2 is the head. It keeps the register port's handshake through a
+core reset. In release 2.1 a core reset while the master still held reg_req
+after reg_ack cleared the clk side's acknowledge and request synchronizer,
+so reg_ack fell with reg_req high and the held request was taken as new
+after the release and carried out with whatever address and data the
+master then drove. Both now stay out of rst_n (commit f3b6dfd), and the
+resets bench run checks the case at each of the first ten reg_clk edges of
+a transfer, failing on the RTL of release 2.1. VERSION reads 0x424D0202
+and the identification register 0x5B3E1001. The documents give the rules
+of both resets for the register port, and the rules that follow from the
+RTL for the BIST start's TCK cycles, STATUS bits 0 and 4, slower clocks
+and the BIST admission, merge and run length.
+
+The change is to flops of the clk side, so release 2.2 is laid out anew
+from synthesis by the flow and floorplan of release 2.0 (layout r9), with
+the same outline, pins, supply taps, top straps, spare clusters and decaps,
+rather than changed on spares. Its final netlist is proven equal to the RTL
+in CI. The ECO targets and scripts of release 2.1 stay in the tree, unread
+by the Makefile, and run at commit 40311ef (section Release 2.1).
+
+### Targets and results of release 2.2
+
+Release 2.2, layout r9 (final DEF 1670ba58dbca...), signed by run f14
+(`signoff run signoff/bmr.toml --record` at commit 0210f2e, version 1.6d,
+28 minutes): `SIGNOFF PASS bmr: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record`. The own checks are those of run o7 on
+the same layout and the hand-off that of run h6 (runs/f14_release_2.2.rst).
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Setup, func and bist, slow corner with OCV | 0 ns at 6.25 ns | +0.296 ns (+13.60 ns at 40 ns in capture and shift) | sign-off, f14 |
+| Hold, every mode and corner | 0 ns | +0.088 ns (fast corner) | sign-off, f14 |
+| Pair interval and latency | 912 and 1,194 cycles | 632 and 981 cycles | bench, f14 |
+| Cells | about 110,000 (ceiling 220,000) | 120,055 synthesized, 137,396 placed and routed without fill and decaps | sign-off size and placement, f14 |
+| Utilization over the L | 62% | 62.66% | utilization check, o7 |
+| Die (bounding box) | 5,553,000 to 5,553,100 um2 | 5,553,051 um2, as release 1.0 | sign-off goals, f14 |
+| Pins, supply taps, straps | those of release 1.0 | 351 pins with 480 shapes and 131 straps equal | pin check, o7 |
+| Static IR drop; 1.25 times full load | 1.6%; 2% | 0.715% (8.58 mV); 0.893% (VDD, 10.72 mV), 0.756% (VSS) (runs/ir_map_r9.png) | sign-off ir, f14; IR map, h6 |
+| Full-load power | | 66.07 mW at the typical corner | sign-off power, f14 |
+| Idle and half-load power | under 15% and 60% of full load | 10.2% and 53.5% (6.81 and 35.80 of 66.86 mW) | power check, o7 |
+| Gated flops | 90% | 97.20% (8,608 of 8,856 flops of the placed netlist, spare flops included; 98.60% of the synthesized netlist's 8,730) | gating check, c10 |
+| Scan | every chain shifts; the flag's position captures | 16 chains, 8,803 flops, 580 to 592 a clk chain and 37 on reg_clk; chain 2 position 469 reads 1 and 0 for out_tready 0 and 1 | scan shift and capture, o7 |
+| Spare clusters | every register within 210 um | 63 clusters, 1,260 cells; 8,730 registers within 210 um | spare check, o7 |
+| Decaps | 2,100 pF | 2,101.5 pF (63,669 cells), 883.2 pF in the lane band and read-register strips | layout r9 |
+| Registers, BIST, faults, IDCODE on the final netlist | pass | pass; VERSION 0x424D0202, IDCODE 0x5B3E1001 | own checks, o7 |
+| Equivalence | final netlist equal to the RTL | proven by the own check (38 s) and by the sign-off's equiv (6 of 6) and rtl (7 of 7) | o7, c10, f14 |
+| Coverage | 90% | lines 100%, branches 99.2% | sign-off, f14 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and 18 of 20 | sign-off, f14 and c10 |
+| DRC, LVS, routing, antennas | clean | clean, 0 router violations, LVS 11 of 11 | sign-off, f14 |
+| Clock tree, clk | skew 0.40 ns, latest flop 2.5 ns, SRAM lead 0.2 to 0.6 ns | 0.236 ns, 2.240 ns, 0.357 to 0.531 ns slow (fast: 0.092 ns, 0.983 ns, 0.153 to 0.217 ns) | clock check, o7 |
+| Hand-off views | every view of 2.1, each read once, within +0.020/-0.100 ns of the block | written and read; view comparison passed, 34 rows in func and in shift | make handoff handoff-read, h6 |
+
+Open for release 2.2:
+
+| Item | Figure | Runs |
+|---|---|---|
+| signoff/pending `bmr:mutants` ('tool:') | kept for a run in which the set-aside analysis of the mutant on u_phase_hist.target is cut off by the check's fixed limit (25 of 30 then, as in f11); f14 and c10 proved it within the limit | f14, c10, f11 |
+| signoff/pending `place_setup_slack` | the placed estimate is -0.004 ns on one lane path with ideal clocks; +0.296 ns at sign-off | o7 |
+| global route | no overflow at the first pass; 2 tracks of overflow in the routes taken into detailed routing after the repair's rerouting, resolved by the detailed router (0 violations) | r9 |
+| decoupling | the one-cycle droop allowance is not met by what fits; no dynamic drop analysis was run | r8; r9 places the same 2,100 pF |
+| mutant traces | seed 1 and the all-ones start of the 2.0 RTL only; not repeated on 2.1 or 2.2 | m6 |
+| idle power | the testbench drives random data while tvalid is low (measured on release 1.0) | w1 |
 
 ## Release 2.1
 
-Release 2.1 is the head at its landing. Run f11 signed commit 6b0d8ad
+Release 2.1 is commit 40311ef, the head at its landing, and `make
+release-2.1` builds and signs it in a work tree of that commit. The ECO
+targets (scripts/eco.mk) and scripts named in this section are still in the
+tree, but the head's Makefile no longer reads them. Run f11 signed commit 6b0d8ad
 (`SIGNOFF OPEN bmr (not signed off): 29 passed; open: mutants`), run f13
 rebuilt and signed commit dd8903d from a clean checkout with the same
 verdict and every recorded figure equal, and the commits after dd8903d
@@ -37,7 +105,7 @@ by writing 1, keeps a new event over a clear in the same cycle and resets
 to 0, and the version words VERSION 0x424D0201 and IDCODE 0x4B3E1001.
 Software could not tell from the registers of 2.0 whether the angiography
 stage ever held the output stream off, which fills the slots and then holds
-off the FFT engine. rtl/ and tb/ at the head are those of 2.1 (commit
+off the FFT engine. rtl/ and tb/ at commit 40311ef are those of 2.1 (commit
 7c1ea84 gives the reason); the regs bench run checks every case of the flag
 and the version words, on the RTL and on the final netlist.
 
@@ -365,8 +433,11 @@ Open for release 1.1, besides those of 1.0:
 | nets rerouted | at most 4,380 | 4,210 |
 | ports, pins, pin order, outline | unchanged | unchanged |
 
-To build each release: release 2.1 is built and signed at the head with
-`make signoff` (base, ECO, hand-off, own checks, sign-off). Release 2.0 is commit c6f7e23, the head at its
+To build each release: release 2.2 is built and signed at the head with
+`make signoff`. Release 2.1 is built and signed with `make release-2.1`,
+which runs `make signoff` (base, ECO, hand-off, own checks, sign-off) in a
+detached work tree of commit 40311ef under `build/releases/`, with THREADS
+4 as its `make base` requires. Release 2.0 is commit c6f7e23, the head at its
 landing (its build inputs are those of commit 90a1873, which run f10 built
 and signed; the commits between change records and docs only). `make
 release-2.0` makes a detached work tree of c6f7e23 under `build/releases/`
@@ -401,43 +472,59 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's self-test and the sign-off's lock, design,
-bench, coverage and mutant checks, rebuilds the release 2.0 base (`make
-base`, with its checks of tools, kit, THREADS and final DEF), makes the
-release 2.1 ECO on it, and runs the sign-off's placement, macro, grid,
-routing, antenna, structure and crossing checks on the routed block. Around
-these it runs the project's own checks: the base's floorplan and its GDS
-against the digest of run f10, the mask XOR of the 2.1 GDS against the
-rebuilt 2.0 GDS, the new wires against the lane band and the read-register
-strips, every endpoint's slack against the base, equivalence of the final
-netlist with the RTL through the register map, the share of gated flops,
-the four-state reset check, the reset-hold check that stands in for the
-sign-off's set-aside of the mutant on u_phase_hist.target, the scan shift
-and the scan capture of the flag's position, the register, BIST, memory
-fault and IDCODE runs on the final netlist, pin compatibility with release
-1.0, the distance from every register to a remaining spare, clock skew and
-insertion delay, utilization, the idle and half-load power ratios, the
-supply taps, and slack after routing at both corners. The mutant check
-runs beside the layout flow alone and the other checks start after it,
-because its analysis of that mutant is cut off on a loaded machine.
+It runs, side by side (`make ci-checks`, eight jobs):
 
-CI trial c9, a fresh clone of commit c7706d3 run as CI runs it (`env -i`
-with an empty HOME, `.ci/run`) from 00:25 UTC on 2026-12-25, passed in
-2,376 s (40 minutes), against an aim of 40 minutes or less, with the clean
-checkout's `make signoff` of run f12 beside it on the same machine. It
-rebuilt the base, made the ECO and ran every check above.
+- the sign-off's lock, design, bench, coverage and mutant checks
+  (`bench-check`), and the reference model's self-test and vector check
+  (`model-check`);
+- the layout flow from synthesis to the final GDS (`final`, with the
+  placed reports and picture of `place`);
+- the sign-off's placement, macro, grid, routing, antenna, structure and
+  crossing checks on the routed block (`layout-signoff`), and its early
+  check of the placed database (`early`);
+- equivalence of the placed netlist (`equivalence`) and of the final
+  netlist (`final-equivalence`) with the RTL, each a proof that fails when
+  it is not decided;
+- the floorplan check, the placed setup estimate against signoff/pending
+  (`slack-check`), and slack after routing at both corners
+  (`route-check`);
+- the share of gated flops, the four-state reset check on the RTL and the
+  placed netlist (`x-check`), the scan shift on the placed netlist
+  (`scan-check`), and the reset-hold check that stands beside the
+  sign-off's set-aside of the mutant on u_phase_hist.target;
+- on the final netlist: the four-state check, the scan shift, the scan
+  capture of the output-held flag's position, the BIST, IDCODE and
+  register runs, and the memory fault runs (also on the RTL);
+- pin compatibility with release 1.0, the distance from every register to
+  a spare cluster, clock skew and insertion delay, utilization, the idle
+  and half-load power ratios, and the supply taps.
+
+The mutant check runs beside the layout flow alone and the other checks
+start after it, because its analysis of one mutant is cut off on a loaded
+machine.
+
+CI trial c10, a fresh clone of commit 302fd2d run as CI runs it (`env -i`
+with PATH alone and an empty HOME, `.ci/run`) from 09:06 UTC on
+2026-12-25, passed in 1,637 s (27 minutes), with the full sign-off of run
+f14 beside it on the same machine. It laid out release 2.2 and ran every
+check above; the commits after it change documents, records and the text
+of signoff/pending only.
+
+CI trial c9 of release 2.1, a fresh clone of commit c7706d3, passed in
+2,376 s (40 minutes); it rebuilt the 2.0 base and made the 2.1 ECO.
 
 Earlier CI trials of release 2.0: c8, a fresh clone of commit 36b5619 run
 as CI runs it (`env -i` with an empty HOME, `.ci/run`), passed in 2,014 s
 (34 minutes), and the CI of commit 38154ed in 2,345 s (39 minutes).
 
-`make signoff` rebuilds the base and the ECO, writes and reads the
+`make signoff` builds the layout from synthesis, writes and reads the
 hand-off views, draws the pictures, runs the own checks and the full
-sign-off, and draws the IR map, for release 2.1. Run f13, `make -j3
-signoff` from a clean checkout of commit dd8903d, took 69 minutes (4,132 s),
-THREADS 4, exit 0, and its sign-off ended open on the mutant row alone with
-every recorded figure equal to run f11's (runs/f11_release_2.1.rst). For release
-2.0 it took 94 minutes from a clean checkout of commit 90a1873 (run f10).
+sign-off, and draws the IR map, for release 2.2. For release 2.2 the sign-off alone took 28 minutes (run f14) and the
+hand-off with its reading and the IR map 8 minutes (run h6), on layout r9
+built in the working checkout. For release
+2.1 it took 69 minutes from a clean checkout of commit dd8903d (run f13),
+and for release 2.0 94 minutes from a clean checkout of commit 90a1873
+(run f10).
 
 `make handoff` writes the views for chip integration into build/handoff/:
 the routed database and its DEF, the GDS, a LEF abstract whose
@@ -450,8 +537,10 @@ the integrator will and compares the Liberty model with the block's own
 timing (runs/h1_handoff.rst, runs/f10_release_2.0.rst); doc/integration.rst is the integrator's
 manual.
 
-Other targets: `make synth` (the 2.1 netlist that the equivalence checks
-take), `make base`, `make eco-map`, `make final` (the GDS of the ECO), `make
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route` and `make final` for the layout's stages, `make release-2.1`,
+`make release-2.0`, `make base` and `make release-1.1` for earlier
+releases (section Release 1.1), `make
 sim TEST=name` for one testbench
 run in the simulator, and each own check by name (scripts/README.rst). A
 stage runs again when the digest of its inputs changes, the thread count
