@@ -10,33 +10,31 @@ stage. It is a flat hard block in IHP SG13G2 with 16 SRAM macros, clocked at
 engine is placed in the notch of the L, next to the current stream pins.
 
 This manual gives what the chip needs to place, connect, time and finish the
-block. The delivered layout is release 2.1, layout e2: the routed database
-of release 2.0 (layout r8, rebuilt from commit c6f7e23 and checked against
-the final DEF of its release run f10) with ERROR bit 2 (output held) and new
-version words added on 14 spare cells, in Metal1 to Metal5 and Via1 to
-Via4 alone. Every cell of release 2.0, fill and decaps included, keeps its
-master and its place. Its full sign-off is run f11, and run f13 is ``make
-signoff`` from a clean checkout, which rebuilt the base and the ECO, wrote
-and read every view of this manual and ran the own checks and the full
-sign-off again.
+block. The delivered layout is release 2.2, layout r9. It is placed and
+routed anew from the RTL with the floorplan, pins, supply taps, TopMetal1
+and TopMetal2 straps, spare clusters and decaps of release 2.0. Its full
+sign-off is run f14, which ended in SIGNOFF PASS. The own checks of layout
+r9 are run o7, and its views were written and read in run h6.
 
 Behaviour at the ports is defined in the interface description and the
-specification. Figures that were measured on release 1.0 (layout r7) and
-not on layout r8 are labelled as release 1.0's where they appear.
+specification. Figures that were not measured again on layout r9 are
+labelled with the layout and the run that made them.
 
 Releases
 --------
 
-Release 2.1 supersedes release 2.0 and is made on its masks below Metal1
-(the changes from release 2.0 follow the table). Release 2.0 supersedes
-release 1.1. Both carry the checkerboard pass of the
-memory BIST, which finds a bridge or a coupling fault between neighbouring
-bits of an SRAM word. Release 1.1 was an ECO on the routed database of
-release 1.0, while release 2.0 is a new layout that adds spare cells and
-decap cells. For the chip the releases differ only as the table gives. The
-ports, port budgets, clocks, modes and TAP instructions are the same in all
-three. Releases 1.0 and 1.1 can still be built from commit 5851abb (the
-Scripts document, section ECO on the routed database).
+Release 2.2 supersedes release 2.1. Release 2.1 superseded release 2.0
+and was made on its masks below Metal1, and release 2.0 superseded release
+1.1. Releases 1.1 and 2.1 were ECOs on the routed database of the release
+before them, while releases 2.0 and 2.2 are new layouts. Release 2.0 added
+the spare cells and the decap cells. Releases 1.1 to 2.2 carry the
+checkerboard pass of the memory BIST, which finds a bridge or a coupling
+fault between neighbouring bits of an SRAM word. For the chip the releases
+differ only as the table and the paragraphs after it give. The ports, port
+budgets, clocks, modes and TAP instructions are the same in every release.
+Releases 1.0 and 1.1 can still be built from commit 5851abb (the Scripts
+document, section ECO on the routed database), and releases 2.0 and 2.1
+are built and signed by ``make release-2.0`` and ``make release-2.1``.
 
 .. list-table::
    :header-rows: 1
@@ -46,19 +44,23 @@ Scripts document, section ECO on the routed database).
      - Release 1.1
      - Release 2.0
      - Release 2.1
+     - Release 2.2
    * - layout
      - layout r7
      - ECO on layout r7 (layout e1)
      - layout r8, placed and routed anew
      - metal-only ECO on layout r8 (layout e2)
+     - layout r9, placed and routed anew with the floorplan of release 2.0
    * - outline, pins, supply taps, TopMetal1 and TopMetal2 straps
-     - as delivered
+     - those of layout r7
      - those of release 1.0 (frozen check of run e1)
      - those of release 1.0 (pin check on the final DEF of layout r8: 351
        pins with 480 shapes, 131 straps)
      - those of release 2.0 (pin check and frozen check of runs f11 and
        f13; the GDS is equal to release 2.0's on every layer but Metal1 to
        Metal5 and Via1 to Via4)
+     - those of release 2.0 (pin check on the final DEF of layout r9: 351
+       pins with 480 shapes, 131 straps, run o7)
    * - views
      - ``build/handoff/`` (``make handoff``), Liberty of mode func
      - ``build/handoff_eco1/``, Liberty of modes func and shift
@@ -66,56 +68,80 @@ Scripts document, section ECO on the routed database).
        shift, and the spare list ``bmr_spares.csv``
      - the views of release 2.0, written again from layout e2, and the
        spare list with a column ``used``
+     - the views of release 2.0, written from layout r9 (run h6), and the
+       spare list without a column ``used``
    * - scan chains
      - 8,656 flops, 574 or 575 a clk chain, 37 on reg_clk
      - 8,676 flops, 574 to 579 a clk chain, 37 on reg_clk
      - 8,802 flops with the 126 spare flops, 577 to 590 a clk chain, 37 on
        reg_clk (Test)
-     - those of release 2.0; chain 2, position 32 captures the output-held
-       flag (Test)
+     - those of release 2.0, and chain 2, position 32 captures the
+       output-held flag (Test)
+     - 8,803 flops with the 126 spare flops, 580 to 592 a clk chain, 37 on
+       reg_clk, and chain 2, position 469 captures the output-held flag
+       (Test)
    * - BIST run
      - 5,123 clk cycles
      - 10,244 clk cycles
      - 10,244 clk cycles (64.0 us at 160 MHz)
+     - as release 2.0
      - as release 2.0
    * - VERSION register
      - 0x424D0100
      - 0x424D0101
      - 0x424D0200
      - 0x424D0201
+     - 0x424D0202
    * - identification register
      - 0x1B3E1001
      - 0x2B3E1001
      - 0x3B3E1001
      - 0x4B3E1001
+     - 0x5B3E1001
    * - ERROR bit 2 (output held)
      - none
      - none
      - none
      - set in each clk cycle with out_tvalid high and out_tready low
+     - as release 2.1
    * - spare cells
      - none
      - none
      - 63 clusters, 1,260 cells (Spare cells)
      - 14 used in clusters spare_00, spare_11 and spare_47
+     - 63 clusters, 1,260 cells, none used
    * - decap cells
      - none
      - none
      - 63,571 cells, 2,098.6 pF (Power)
      - as release 2.0
+     - 63,669 cells, 2,101.5 pF (Power)
 
-The test program of release 2.0 must shift 590 bits into the longest chain,
-and its BIST wait must allow for the two passes.
+The test program of release 2.2 must shift 592 bits into the longest chain
+(590 in releases 2.0 and 2.1), and its BIST wait must allow for the two
+passes.
 
-For the chip, release 2.1 changes the register map and the version words
+For the chip, release 2.2 changes the register port under rst_n, the
+version words and the scan chains. A register request that has already
+been carried out when rst_n is asserted is not carried out again, and
+reg_ack stays high until reg_req falls (Resets). VERSION reads 0x424D0202
+and the identification register 0x5B3E1001. The register map, the pins,
+the supply taps, the straps, the outline, the port budgets, clocks, modes
+and TAP instructions are those of release 2.1. Every view is new, because
+the new layout changed the netlist, the parasitics and the timing. The
+chains have new lengths and the output-held flag a new position, so scan
+patterns must be generated from the 2.2 netlist (Test). No spare cell is
+used.
+
+For the chip, release 2.1 changed the register map and the version words
 only. ERROR bit 2 reads 1 once the angiography stage has held the output
 stream off (out_tvalid high with out_tready low at a clk edge), and it is
-cleared by writing 1 to it, like bits 0 and 1. VERSION reads 0x424D0201 and
-the identification register 0x4B3E1001. Nothing changes at the pins, the
+cleared by writing 1 to it, like bits 0 and 1. VERSION read 0x424D0201 and
+the identification register 0x4B3E1001. Nothing changed at the pins, the
 supply taps, the straps or the outline, and the port budgets, clocks, modes
-and TAP instructions are those of release 2.0. The views are written again
-from layout e2, since the netlist and the parasitics changed. Scan patterns
-must be generated from the 2.1 netlist (Test).
+and TAP instructions were those of release 2.0. Its views were written
+again from layout e2, since the netlist and the parasitics changed, and its
+scan patterns had to be generated from the 2.1 netlist.
 
 Hand-off views
 --------------
@@ -124,10 +150,9 @@ Hand-off views
 handoff-read`` reads each of them as a top would (scripts README). Each
 Liberty view is written in a session of its own, so that no corner takes
 another's delays, and every view is timed on the wires of ``bmr.spef``. The
-views of layout r8 were written and read in run h3 and again in run f10,
-and with the corrected checks below in run h4.
-The readings of this section are those of layout r8, with release 1.0's
-(layout r7, run h1) beside them where they are given.
+views of layout r9 were written and read in run h6, and the readings of
+this section are those of run h6, with release 1.0's (layout r7, run h1)
+beside them where they are given.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +215,7 @@ Every arc of a view counts from the clock at the block's pin, with the
 block's clock tree inside the arc. The clock tree path arcs give the
 earliest and the latest register clock pin, each midway between its early
 and late arrival, for a sharp edge at the pin. In the slow view of layout
-r8 they read 1.418 and 1.971 ns for clk (the SRAM clock pins are the
+r9 they read 1.489 and 2.151 ns for clk (the SRAM clock pins are the
 earliest), against 1.541 and 2.117 ns in release 1.0 (run h1).
 
 The port delays of the SDC views count from a reference register inside the
@@ -198,10 +223,11 @@ block instead. A top that times a Liberty view against the block's port
 budgets moves each input delay later and each output delay earlier by the
 arrival of that register, the late arrival for maximum delays and the early
 one for minimum delays. The SDC files choose the register from the layout
-that they are written on, so the views of layout r8 name other registers
-than those of release 1.0.
+that they are written on, so the views of layout r9 name other registers
+than those of earlier releases. The views of every mode name the same
+three registers.
 
-.. list-table:: Reference registers of the SDC views of layout r8, early and late arrival (ns, runs h3 and f10)
+.. list-table:: Reference registers of the SDC views of layout r9, early and late arrival (ns, run h6)
    :header-rows: 1
 
    * - Clock
@@ -210,20 +236,20 @@ than those of release 1.0.
      - Typical
      - Fast
    * - clk
-     - ``u_egress.out_tdata[18]$_DFFE_PP_/CLK``
-     - 1.778, 1.965
-     - 1.151, 1.272
-     - 0.796, 0.880
+     - ``u_lag_array.g_lane[9].u_lane.even_im[8]$_DFFE_PP_/CLK``
+     - 1.910, 2.111
+     - 1.248, 1.380
+     - 0.866, 0.957
    * - reg_clk
-     - ``u_reg_port.reg_rdata[4]$_DFFE_PP0P_/CLK``
-     - 0.267, 0.295
-     - 0.172, 0.190
-     - 0.118, 0.131
+     - ``u_reg_port.reg_rdata[30]$_DFFE_PP0P_/CLK``
+     - 0.228, 0.252
+     - 0.148, 0.164
+     - 0.104, 0.115
    * - tck
-     - ``u_tap.dr[29]$_DFFE_PP_/CLK``
-     - 0.750, 0.829
-     - 0.474, 0.524
-     - 0.317, 0.351
+     - ``u_tap.ir_shift[2]$_DFFE_PP_/CLK``
+     - 0.663, 0.732
+     - 0.431, 0.477
+     - 0.303, 0.335
 
 .. list-table:: Reference registers of the SDC views of release 1.0 (ns, run h1)
    :header-rows: 1
@@ -255,22 +281,24 @@ every row against these bounds: the worst slack over all ports and that of
 each interface, each reset on its own, for setup and hold at the inputs and
 outputs, at the three corners of modes func and shift. The pessimism
 allowed stays under the smallest clock insertion of the block (reg_clk,
-0.118 ns early at the fast corner), so that a view which counts a clock's
-latency twice fails as well.
+0.104 ns early at the fast corner in layout r9), so that a view which
+counts a clock's latency twice fails as well.
 
 The block bounds the register port inputs into clk and the three resets by
 a maximum delay without clock latency (Port budgets). The router's model
 writer takes the capturing register's clock latency off every setup and
-recovery check, so the views of release 2.0 (runs h3 and f10) read these
-inputs optimistic by about the insertion delay of the capturing clock. The
-views are now written with the setup and recovery checks of these inputs
-taken from a second model of the same session, written with ideal clocks,
-which counts no latency. Their hold and removal arcs are left as written,
-because the block checks no hold on them. Run h4 wrote the views of layout
-r8 this way and read them, and every row was within the bounds in both
-modes.
+recovery check, so the views are written with the setup and recovery checks
+of these inputs taken from a second model of the same session, written with
+ideal clocks, which counts no latency (30 checks in each Liberty session
+of run h6). Their hold and removal arcs are left as written, because the block
+checks no hold on them.
 
-.. list-table:: Worst optimism of each interface (ns, slack of the view less that of the block), views of release 2.0 (run h3, read again in run h4) and of run h4
+Every row of run h6 is within the bounds, at the three corners of both
+modes. The largest optimism is 0.001 ns. The register port inputs and the
+resets read up to 0.015 ns pessimistic, because a flop's setup and recovery
+times at an ideal clock edge are a little longer than behind the tree.
+
+.. list-table:: Slack of the views of layout r9 less that of the block (ns, run h6)
    :header-rows: 1
 
    * - Interface
@@ -281,64 +309,105 @@ modes.
      - shift typ
      - shift fast
    * - register port inputs
-     - +1.801, -0.010
-     - +1.156, -0.006
-     - +0.796, -0.003
-     - +1.801, -0.010
-     - +1.156, -0.006
-     - +0.796, -0.003
+     - -0.015
+     - -0.010
+     - -0.003
+     - -0.015
+     - -0.010
+     - -0.003
    * - rst_n
-     - +1.747, -0.011
-     - +1.128, -0.005
-     - +0.780, -0.003
-     - +1.716, -0.011
-     - +1.113, -0.006
-     - +0.774, -0.004
+     - -0.014
+     - -0.007
+     - -0.003
+     - -0.012
+     - -0.006
+     - -0.003
    * - reg_rst_n
-     - +0.268, -0.007
-     - +0.173, -0.003
-     - +0.118, -0.002
-     - +0.267, -0.007
-     - +0.172, -0.004
-     - +0.118, -0.001
+     - -0.006
+     - -0.003
+     - -0.001
+     - -0.007
+     - -0.003
+     - -0.002
    * - trst_n
-     - +0.735, -0.005
-     - +0.461, -0.003
-     - +0.312, -0.002
-     - +0.735, -0.005
-     - +0.461, -0.003
-     - +0.312, -0.002
+     - -0.007
+     - -0.003
+     - -0.002
+     - -0.007
+     - -0.003
+     - -0.002
    * - every other interface
-     - +0.001, +0.001
-     - +0.001, +0.001
-     - +0.001, +0.001
-     - +0.001, +0.001
-     - +0.001, +0.001
-     - +0.001, +0.001
+     - -0.005 to +0.001
+     - -0.002 to +0.001
+     - -0.001 to +0.001
+     - -0.005 to +0.001
+     - -0.002 to +0.001
+     - -0.001 to +0.001
 
-The register port and reset rows of run h4 read up to 0.011 ns low, because
-a flop's setup and recovery times at an ideal clock edge are a little
-longer than behind the tree. The largest pessimism is the test access input
-hold, 0.038 ns at the slow corner (0.024 ns typical, 0.016 ns fast) in both
-runs. The flat timing removes the reconvergence pessimism of the clock path
-that the reference register ``u_tap.dr[29]`` shares with the capturing
-flop, which a view can't hold.
-
-A top that holds the views of release 2.0 must tighten the block's bounds
-on these inputs by the optimism of the table at each corner, for example
+The views of release 2.0 (runs h3 and f10) were written before the second
+model and read these inputs optimistic by about the insertion delay of the
+capturing clock. A top that holds them must tighten the block's bounds on
+these inputs by the optimism of the table below at each corner, for example
 the register port inputs from reg_clk to clk to 24.449 ns at the slow
-corner and rst_n to 1.378 ns in func.
+corner and rst_n to 1.378 ns in func. The views of layout r9 need no such
+change.
 
-The fast view's stream outputs have a clock-to-output of 1.114 to 1.751 ns
-against 2.549 to 4.086 ns in the slow view, each written in a session with
-one corner loaded.
+.. list-table:: Worst optimism of the views of release 2.0 (ns, slack of the view less that of the block, run h3)
+   :header-rows: 1
+
+   * - Interface
+     - func slow
+     - func typ
+     - func fast
+     - shift slow
+     - shift typ
+     - shift fast
+   * - register port inputs
+     - +1.801
+     - +1.156
+     - +0.796
+     - +1.801
+     - +1.156
+     - +0.796
+   * - rst_n
+     - +1.747
+     - +1.128
+     - +0.780
+     - +1.716
+     - +1.113
+     - +0.774
+   * - reg_rst_n
+     - +0.268
+     - +0.173
+     - +0.118
+     - +0.267
+     - +0.172
+     - +0.118
+   * - trst_n
+     - +0.735
+     - +0.461
+     - +0.312
+     - +0.735
+     - +0.461
+     - +0.312
+   * - every other interface
+     - +0.001
+     - +0.001
+     - +0.001
+     - +0.001
+     - +0.001
+     - +0.001
+
+The fast view's stream outputs have a clock-to-output of 1.147 to 1.902 ns
+against 2.614 to 4.410 ns in the slow view, each written in a session with
+one corner loaded (run h6).
 
 Outline
 -------
 
 The die is the L polygon itself. Its corners, read from the DIEAREA of the
 final DEF of layout r7, are given counterclockwise from the origin. The pin
-check found the die of layout r8 equal to it.
+check found the die of layout r9 equal to it (run o7).
 
 .. list-table:: Corners of the die
    :header-rows: 1
@@ -397,7 +466,8 @@ supply straps, where the ring's taps land.
        manual of release 1.0). The GDS of layout r8 was read the same way,
        by hand with KLayout's Python module: of its 38 layers none has a
        shape whose bounding box overlaps the notch, but for the
-       prBoundary, which is the same L polygon.
+       prBoundary, which is the same L polygon. The GDS of layout r9 was
+       not read this way.
    * - the margin between the die edge and the core
      - all
      - Holds only the signal pins. The chip ring reaches across it to the
@@ -407,7 +477,7 @@ The LEF abstract gives the bounding box as its SIZE, because a LEF macro is
 a rectangle, and obstructs every layer from GatPoly to TopMetal2 over the L
 only, as two rectangles a layer (x 0 to 1,788.00 um over the full height,
 and x 1,788.00 to 2,979.84 um up to y = 1,024.38 um). The notch carries no
-obstruction (release 1.0, run h1).
+obstruction (LEF reading of layout r9, run h6).
 
 Pins
 ----
@@ -419,12 +489,12 @@ histogram SRAMs lie against it. The current stream pins are reached from the
 notch, at x above 1,788.00 um.
 
 The tables below are the output of ``scripts/pin_table.py`` on the final DEF
-of layout r7. The pin check compares the final DEF of layout r8 with a
+of layout r7. The pin check compares the final DEF of layout r9 with a
 record of that DEF, and found every pin equal in name, direction, layer,
-position and shape (351 pins with 480 shapes). Positions are pin centres
-along the edge. The script groups the pins by interface, and the clock and
-reset of the register port and of the test access port are counted in those
-interfaces.
+position and shape (351 pins with 480 shapes, run o7). Positions are pin
+centres along the edge. The script groups the pins by interface, and the
+clock and reset of the register port and of the test access port are
+counted in those interfaces.
 
 .. list-table:: Signal pins
    :header-rows: 1
@@ -567,20 +637,20 @@ the only sources of its IR drop analysis. A south tap lands on the south end
 of a TopMetal1 strap and a west tap on the west end of a TopMetal2 strap.
 The tap points were checked against the routed straps of layout r7 by the
 supply tap check (run o3), and the pin check found every TopMetal1 and
-TopMetal2 strap of layout r8 equal to those of layout r7 (131 straps). The
-Metal1 rails and the Metal5 straps come from the same grid script and were
-not compared.
+TopMetal2 strap of layout r9 equal to those of layout r7 (131 straps, run
+o7). The Metal1 rails and the Metal5 straps come from the same grid script
+and were not compared.
 
-The block holds 63,571 decap cells (54,584 sg13g2_decap_8 and 8,987
-sg13g2_decap_4), 2,098.6 pF between VDD and VSS at the typical corner, of
-which 881.4 pF lie in the lane band and in 30 um strips beside the pin edges
+The block holds 63,669 decap cells (54,647 sg13g2_decap_8 and 9,022
+sg13g2_decap_4), 2,101.5 pF between VDD and VSS at the typical corner, of
+which 883.2 pF lie in the lane band and in 30 um strips beside the pin edges
 of the histogram macros, where the current density is highest, and
-1,217.2 pF in the rest of the core (layout r8). If a busy cycle drew its
-charge from them and the block's quiet nets alone, the supply would drop by
-about 178 mV, where the specification allows 24 mV within a cycle. The
-droop that the cells see therefore depends mostly on the chip's ring and
-package (the specification's Decoupling section). No dynamic drop analysis
-was run.
+1,218.3 pF in the rest of the core (layout r9, run o7). If a busy cycle
+drew its charge from them and the block's quiet nets alone, the supply
+would drop by about 178 mV (estimate of layout r8), where the specification
+allows 24 mV within a cycle. The droop that the cells see therefore depends
+mostly on the chip's ring and package (the specification's Decoupling
+section). No dynamic drop analysis was run.
 
 The IR check reports the total power and the current of every grid resistor,
 not the current of each tap. The tap current script adds, for each tap, the
@@ -693,7 +763,7 @@ times full load, measured from ideal sources at the ten taps. The drop in
 the ring and the pads up to the taps therefore comes on top of the figures
 below and belongs to the chip's own budget.
 
-.. list-table:: IR drop of layout r8 against the block's limit
+.. list-table:: IR drop of layout r9 against the block's limit
    :header-rows: 1
 
    * - Load
@@ -703,17 +773,17 @@ below and belongs to the chip's own budget.
      - Share of the limit used
      - Run
    * - full load
-     - 0.719% (8.63 mV)
-     - 0.611% (7.34 mV)
+     - 0.715% (8.58 mV)
+     - 0.605% (7.26 mV)
      - 1.6%
      - 45%, 38%
-     - f9 and f10, VSS scaled from the IR map
+     - f14, VSS scaled from the IR map
    * - 1.25 times full load
-     - 0.899% (10.79 mV)
-     - 0.764% (9.17 mV)
+     - 0.893% (10.72 mV)
+     - 0.756% (9.07 mV)
      - 2% (24.0 mV)
      - 45%, 38%
-     - f10, the IR map of the sign-off's IR check
+     - the IR map of the IR check of f14, drawn in h6
 
 .. list-table:: IR drop against the block's limit (release 1.0)
    :header-rows: 1
@@ -737,9 +807,10 @@ below and belongs to the chip's own budget.
      - 41%, 38%
      - f5, scaled from its IR check by the IR map (record w1)
 
-The worst drop of layout r8 lies just west of the notch's west edge and
-east of the histogram macros, at (1,701.6, 1,435.9) um (run f10). That
-of release 1.0 lay south of the inner corner of the notch, at (1,768.8,
+The worst drop of layout r9 lies just west of the notch's west edge, about
+100 um above its inner corner, at (1,761.6, 1,126.4) um (IR map of run f14).
+That of layout r8 lay at (1,701.6, 1,435.9) um (run f10), and that of
+release 1.0 lay south of the inner corner of the notch, at (1,768.8,
 763.6) um (run f5). The decaps hold charge for a cycle's switching and do
 not change a static drop.
 
@@ -790,16 +861,17 @@ either way.
      - 50
      - memory BIST at speed
 
-The clock tree of layout r8 was measured by the clock check on its final
-database (run f10), and that of release 1.0 by run o3 on layout r7. The tree
-of layout r8 is built with the same settings and also clocks the 126 spare
-flops and 63 spare clock gates. An arrival is the mean of the early and late arrival at a register's clock
-pin, less the time of the clock edge, timed with the constraints of mode
-func. The tree is the same in every mode. These arrivals include the driver
+The clock tree of layout r9 was measured by the clock check on its final
+database (run o7), and that of release 1.0 by run o3 on layout r7. The tree
+of layout r9 is built with the settings of release 2.0 and also clocks the
+126 spare flops and 63 spare clock gates. An arrival is the mean of the
+early and late arrival at a register's clock pin, less the time of the
+clock edge, timed with the constraints of mode func. The tree is the same
+in every mode. These arrivals include the driver
 that the block's own constraints put on every input, which the hand-off
 views leave out.
 
-.. list-table:: Insertion delay and skew (layout r8, run f10)
+.. list-table:: Insertion delay and skew (layout r9, run o7)
    :header-rows: 1
 
    * - Sinks
@@ -809,29 +881,29 @@ views leave out.
      - Fast: earliest, mean, latest (ns)
      - Fast spread (ns)
    * - clk flops
-     - 8,765
-     - 1.844, 1.934, 2.033
-     - 0.188
-     - 0.831, 0.864, 0.916
-     - 0.085
+     - 8,766
+     - 2.005, 2.101, 2.240
+     - 0.236
+     - 0.891, 0.938, 0.983
+     - 0.092
    * - clk SRAM clock pins
      - 20
-     - 1.480, 1.537, 1.566
-     - 0.086
-     - 0.662, 0.688, 0.703
-     - 0.041
+     - 1.578, 1.676, 1.723
+     - 0.145
+     - 0.736, 0.757, 0.786
+     - 0.050
    * - reg_clk flops
      - 37
-     - 0.363, 0.364, 0.364
-     - 0.001
-     - 0.153, 0.154, 0.155
+     - 0.348, 0.350, 0.351
+     - 0.003
+     - 0.149, 0.149, 0.150
      - 0.001
    * - tck flops
      - 53
-     - 0.813, 0.830, 0.851
-     - 0.038
-     - 0.343, 0.350, 0.355
-     - 0.012
+     - 0.750, 0.763, 0.780
+     - 0.030
+     - 0.340, 0.345, 0.351
+     - 0.011
 
 .. list-table:: Insertion delay and skew (release 1.0, run o3)
    :header-rows: 1
@@ -867,11 +939,14 @@ views leave out.
      - 0.393, 0.400, 0.407
      - 0.014
 
-In layout r8 the SRAM clock pins lead their read registers by 0.370 to
-0.483 ns at the slow corner (mean 0.408 ns) and 0.154 to 0.209 ns at the
-fast one, and in release 1.0 by 0.349 to 0.467 ns at the slow corner. The chip's tree should deliver clk to the
-block's pin so that the block's mean arrival lines up with the clock at the
-FFT engine's and the other neighbours' registers.
+In layout r9 the SRAM clock pins lead their read registers by 0.357 to
+0.531 ns at the slow corner (mean 0.431 ns) and 0.153 to 0.217 ns at the
+fast one (run o7), and in release 1.0 by 0.349 to 0.467 ns at the slow
+corner. The sign-off's timing of layout r9 (run f14) puts the latest clk
+arrival at 2.297 ns at the slow corner and the clk skew at 0.224 ns. The
+chip's tree should deliver clk to the block's pin so that the block's
+mean arrival lines up with the clock at the FFT engine's and the other
+neighbours' registers.
 
 The port budgets count from the clock edge as it arrives at one reference
 register of each clock, the register whose arrival is nearest the mean of
@@ -882,9 +957,9 @@ block's wires loaded, and the registers that they name, with their
 arrivals at each corner, are listed under Hand-off views.
 
 The Liberty views carry the insertion delay as clock tree path arcs on clk,
-reg_clk and tck. In the views of layout r8 they read 1.418 and 1.971 ns for
+reg_clk and tck. In the views of layout r9 they read 1.489 and 2.151 ns for
 clk at the slow corner, the earliest SRAM clock pin and the latest flop
-(runs h3 and f10). The clock check read 0.062 ns more (1.480 and 2.033 ns),
+(run h6). The clock check read 0.089 ns more (1.578 and 2.240 ns, run o7),
 which is the port driver that the views leave out. In release 1.0 they read
 1.541 and 2.117 ns, and the clock check 0.115 ns more (run h1).
 
@@ -1028,8 +1103,9 @@ specification sets no order of release, and each reset can be applied alone
 with the effects below. The final netlist of release 1.0 was simulated
 with trst_n, reg_rst_n and rst_n released in that order (run o3). The
 testbench's resets run applies each reset alone during traffic and register
-transfers, and passed on the RTL of release 2.0 (sign-off bench check, run
-m6). After rst_n is released, cur_tready,
+transfers, and rst_n at each of the first ten reg_clk edges of a transfer
+whose reg_req the master holds after reg_ack. It passed on the RTL of
+release 2.2 (sign-off bench check, run f14). After rst_n is released, cur_tready,
 ref_tready and out_tvalid stay low until both histograms have been cleared,
 270 clk cycles or less, and STATUS then reads 0x00000010.
 
@@ -1081,58 +1157,63 @@ Test
 Every flop of clk and reg_clk is a scan flop on one of 16 chains, and no
 chain mixes clocks. The 53 flops of the TAP stay off the chains. Each of
 the 126 spare flops follows the nearest clk flop in that flop's chain. Its
-D is tied low, so it loads 0 in capture, except for spare_00_sdfrbp_1_a1,
-which is the output-held flag in release 2.1. That flop is position 32 of
-chain 2 (counted from scan_in, 581 flops). In capture it loads
-out_tvalid AND NOT out_tready OR its own value unless ERROR bit 2 is
-written, where release 2.0 loaded 0, so patterns of release 2.0 fail a good
-2.1 part at that position. Patterns must be generated from the 2.1 netlist,
-with out_tready held by the tester or the position masked. The scan capture
-check shifts out_tvalid in as 1, captures once, and reads 1 there with
-out_tready low and 0 with it high on the 2.1 netlist, and 0 on the 2.0
-netlist. The chain lengths below are those
-of layout r8, as the layout flow traced them from each scan_in to its
-scan_out.
+D is tied low, so it loads 0 in capture.
 
-.. list-table:: Scan chains (layout r8)
+The output-held flag is the synthesized flop u_regs.error[2], position 469
+of chain 2 (counted from scan_in, 584 flops). In capture it loads
+out_tvalid AND NOT out_tready OR its own value unless ERROR bit 2 is
+written. Patterns must be generated from the 2.2 netlist, because the
+chains and the flag's position are new, and must hold out_tready or mask
+that position. The scan capture check shifts out_tvalid (chain 2,
+position 570) in as 1, captures once, and reads the flag as 1 with
+out_tready low and 0 with it high (final netlist of layout r9, run o7). In
+release 2.1 the flag was the spare flop spare_00_sdfrbp_1_a1 at position 32
+of chain 2, and in release 2.0 that position loaded 0.
+
+The chain lengths below are those of layout r9, as the layout flow traced
+them from each scan_in to its scan_out. The scan shift check shifted every
+chain through without an error on the final netlist (run o7).
+
+.. list-table:: Scan chains (layout r9)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops each
-   * - 0
-     - clk
-     - 577
-   * - 1, 11
+   * - 0, 8
      - clk
      - 580
-   * - 2
+   * - 7, 14
      - clk
      - 581
-   * - 5, 8
+   * - 1, 11
      - clk
-     - 583
-   * - 4, 14
+     - 582
+   * - 2, 4, 10
      - clk
      - 584
-   * - 7, 12
+   * - 6
+     - clk
+     - 585
+   * - 3, 12
      - clk
      - 586
-   * - 10
-     - clk
-     - 587
-   * - 6, 9, 13
+   * - 5
      - clk
      - 588
-   * - 3
+   * - 13
      - clk
-     - 590
+     - 591
+   * - 9
+     - clk
+     - 592
    * - 15
      - reg_clk
      - 37
 
-The 16 chains hold 8,802 flops, the 8,676 of release 1.1 and the 126 spare
-flops. The scan shift check drives clk and reg_clk from one 40 ns clock.
+The 16 chains hold 8,803 flops, the 8,677 synthesized scan flops of release
+2.2 and the 126 spare flops. The scan shift check drives clk and reg_clk
+from one 40 ns clock.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
 captures 0b0001. trst_n is not synchronized, and its release must come with
@@ -1166,8 +1247,8 @@ Shift-IR and Shift-DR. It has no output enable.
      - bypass
 
 Other codes select the bypass register. The identification register reads
-0x3B3E1001 in release 2.0, on the RTL (bench run tap, run f9) and on the
-final netlist of layout r8 (the IDCODE check, run f10).
+0x5B3E1001 in release 2.2, on the final netlist of layout r9 (the IDCODE
+check, run o7).
 
 .. list-table:: Identification register
    :header-rows: 1
@@ -1177,7 +1258,7 @@ final netlist of layout r8 (the IDCODE check, run f10).
      - Value
    * - 31:28
      - version
-     - 0x3
+     - 0x5
    * - 27:12
      - part number
      - 0xB3E1
@@ -1221,14 +1302,13 @@ follows:
 
 STATUS bit 1 shows a pending or running BIST, bit 2 done and bit 3 a
 failure on some macro. A core reset abandons the run. On the RTL of
-release 2.0 the procedure passed in the testbench's bist run from idle and
-with pairs in flight (sign-off bench check, run m6), and in its bridge and
+release 2.2 the procedure passed in the testbench's bist run from idle and
+with pairs in flight (sign-off bench check, run f14), and in its bridge and
 fault runs each BIST failed the faulty macro alone (the Scripts document,
-section Memory faults in simulation). On the final netlist of layout r8
-the bench run bist passed, and the fault runs on that netlist (stuck bits,
-bridges between neighbouring bits and a faulty last word, each in one
-macro) failed the faulty macro alone (own checks, run f10). These runs have
-no timing. On the final netlist of release 1.0 it was simulated from idle,
+section Memory faults in simulation). On the final netlist of layout r9
+the bench run bist and the fault runs with stuck bits and with bridges
+between neighbouring bits passed (own checks, run o7). These runs have no
+timing. On the final netlist of release 1.0 it was simulated from idle,
 with pairs in flight, and with one stream into a pair while trst_n was
 pulsed, and every macro passed each time (run o3).
 
@@ -1246,7 +1326,7 @@ pulsed, and every macro passed each time (run o3).
 Spare cells
 -----------
 
-Release 2.0 carries 63 clusters of spare cells, so that a later fix can be
+The block carries 63 clusters of spare cells, so that a later fix can be
 made by a metal-only change: the fix takes cells that are already placed,
 and only Metal1 to Metal5 and their vias change, while the base layers, the
 outline, the pins and the supply taps stay as they are. A cluster takes two
@@ -1284,8 +1364,8 @@ one beside each control unit (``u_reg_port``, ``u_tap``, ``u_mbist``,
 ``u_slot_ctrl``, ``u_egress``), and 12 more where a register lay far from
 every other cluster. None stands on a macro, in a narrow channel or in the
 inner corner. Every register of the block lies within 210 um of a cluster
-centre, the farthest 195.2 um (spare check on the final DEF of layout r8:
-8,729 registers, 63 clusters).
+centre, the farthest 195.2 um (spare check on the final DEF of layout r9:
+8,730 registers, 63 clusters, run o7).
 
 The spare list ``bmr_spares.csv`` of the hand-off gives every spare cell
 with its cluster and the lower-left corner of its placement.
@@ -1306,9 +1386,20 @@ with its cluster and the lower-left corner of its placement.
    * - ``x_um``, ``y_um``
      - lower-left corner of the cell in the block (um)
 
-Release 2.1 uses 14 of the spares, which keep their names. The spare list
-of the hand-off then has a last column ``used`` (yes or no). The cells used
-and what remains in each of their clusters are:
+Release 2.2 uses no spare cell, so its spare list has no column ``used``,
+as in release 2.0.
+
+The spare gates are dont_touch, so no repair step sizes, moves or removes
+them. The spare flops and the spare clock gates are not, because the clock
+tree takes them as sinks like every other flop and gate. A metal-only change
+needs the block's sign-off again and new views, with the pins unchanged.
+
+Spares of release 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 used 14 of the spares of layout r8, which kept their names, and
+its spare list had a last column ``used`` (yes or no). The cells used and
+what remained in each of their clusters were:
 
 .. list-table:: Spares used by release 2.1
    :header-rows: 1
@@ -1329,11 +1420,6 @@ and what remains in each of their clusters are:
      - mux2_1_b1, nor2_1_b1, nor2_1_b2, inv_1_b1, inv_1_b2
      - IDCODE capture of bits 28 to 30
      - 11
-
-The spare gates are dont_touch, so no repair step sizes, moves or removes
-them. The spare flops and the spare clock gates are not, because the clock
-tree takes them as sinks like every other flop and gate. A metal-only change
-needs the block's sign-off again and new views, with the pins unchanged.
 
 What the chip completes
 -----------------------
@@ -1370,7 +1456,7 @@ What the chip completes
      - 0
      - rebuild or change the block (Test)
    * - supply decoupling
-     - 2,098.6 pF of decap cells, too little to hold the droop of one busy
+     - 2,101.5 pF of decap cells, too little to hold the droop of one busy
        cycle to the specification's 24 mV alone. No dynamic drop analysis
        was run.
      - decoupling in the ring and package, and a dynamic drop analysis with
@@ -1379,23 +1465,32 @@ What the chip completes
 Open items
 ----------
 
-``signoff/pending`` lists one item for release 2.1, ``bmr:mutants``, a
-fault of the sign-off's fixed time limit. It does not change the delivered
-views. On the RTL of release 2.1 the check caught 25 of 30 (18 of 20 in
-control) in run f11, with the same survivors as on release 2.0 under new
-numbers.
+``signoff/pending`` lists two items for release 2.2, ``bmr:mutants`` and
+``place_setup_slack``. Neither changes the delivered views.
 
-The mutant check on the RTL of release 2.0 caught 26 of 30 mutants drawn
-over every module (86.7%, 85% required) and 18 of 20 in control logic (90%,
-70% required) in run m6, and 25 of 30 in trials m7 and m8 on the same RTL
-with nothing else on the machine, and in the full sign-offs f9 and f10. Mutant 22 drops the reset of
-``u_phase_hist.target`` and is of the kind that the check sets aside. Its
-analysis proves that case in 12.0 to 21.8 s of CPU, but the check stops it
-at 15 s, so the count varies from run to run. The six other survivors were
-run again with waveforms over all twelve bench runs, and none changes a
-port of the block (run m6). The reset-hold check, every bench run with that
-register held without its reset, passes on the RTL of release 2.0. It is
-evidence from these runs and not a proof.
+``bmr:mutants`` is a fault of the sign-off's fixed time limit. The mutant
+check draws 30 mutants over every module, of which 85% must be caught, and
+20 in control logic, of which 70% must be caught. The mutant that drops the
+reset of ``u_phase_hist.target`` is of the kind that the check sets aside.
+Its analysis proves that case in 12.0 to 21.8 s of CPU, but the check stops
+it at 15 s, so the count varies from run to run. On the RTL of release 2.2
+the analysis ended within the limit, and the check caught 26 of 30 (86.7%)
+and 18 of 20 in control (90%) and passed, in run f14 and in CI trial c10.
+Where the analysis was cut off, the check caught 25 of 30, as in run f11
+(release 2.1) and in runs f9 and f10 and trials m7 and m8 (release 2.0).
+The six other survivors are those of releases 2.0 and 2.1. They were run
+again with waveforms over all twelve bench runs of the 2.0 RTL, and none
+changes a port of the block (run m6). This was not repeated on 2.1 or 2.2,
+whose changes touch none of those units. The reset-hold check, every bench
+run with that register held without its reset, passes on the RTL of
+release 2.2. It is evidence from these runs and not a proof.
+
+``place_setup_slack`` records the setup estimate at placement of layout r9,
+-0.004 ns on one lane path, timed with ideal clocks and placement
+parasitics before the clock tree. The repair after the tree and on
+extracted wires clears it, and the sign-off reads a setup slack of
++0.296 ns at the slow corner and a hold slack of +0.088 ns at the fast
+corner (run f14).
 
 The other known weaknesses are listed below, each from the run named.
 
@@ -1405,46 +1500,37 @@ The other known weaknesses are listed below, each from the run named.
    * - Item
      - Figure
      - Run
-   * - equivalence of release 2.1
-     - The sign-off's checks of the final netlist against the 2.1
-       synthesized netlist and against the RTL passed. The project's own
-       check against the RTL through the register map ended undecided
-       after its hour, and its register-paired check against the
-       synthesized netlist could not pair the unused spare flops.
-     - f11, o6
-   * - a held net of release 2.1
-     - The router patched the wire of u_reg_port._107_ at one pin access
-       beside the new wires, so 35 nets changed where 34 had pins changed.
-     - f11
-   * - new wire of release 2.1 beside the TAP
-     - Seven TAP nets hop 3.8 to 24.4 um into the 30 um strip under the
-       second current macro, where the TAP registers lie.
-     - o6
    * - memory BIST
      - Run in simulation without timing, so not at speed. Solid and
        checkerboard words give two bits of the same parity the same value,
        so a swap of two such bits is not found.
      - m6 (RTL of release 2.0)
    * - global route
-     - 1 track of overflow at one gcell edge, at the mouth of the 30 um
-       channel between two current macros under the row's pin edge. It
-       exceeds the capacity that the router keeps after its layer
-       adjustments, not the tracks there, and the detailed router resolves
-       it.
-     - r8
+     - No overflow at the first global route. After the repair's
+       incremental rerouting, the global routes carried into detailed
+       routing overflowed their gcell edges by 2 tracks, which the router
+       reported when the repair on extracted wires began. The detailed
+       router ended with 0 violations, as it did for the 1 track of layout
+       r8.
+     - layout r9
+   * - router markers at the notch
+     - The 67 markers of the cur_* pins against the notch are those of
+       release 2.0. The sign-off's routing check passes.
+     - f14
    * - the sign-off's RTL check
      - 1,481 of 29,349 compare points (the lane multipliers) rest on 20,000
        random cycles rather than a proof (release 1.0)
      - f5
    * - power
-     - 66.4 mW at full load in the sign-off and 67.2 mW in the own power
+     - 66.07 mW at full load in the sign-off and 66.86 mW in the own power
        check, both without glitches (63.8 mW in release 1.0, run f5)
-     - f9, f10
+     - f14, o7
    * - crossings in mode shift
      - not searched (release 1.0)
      - f5
    * - Liberty views
-     - modes func and shift only, and the views of release 2.0 read the
+     - Modes func and shift only. The views of release 2.0 read the
        register port inputs and resets up to 1.80 ns optimistic at the slow
-       corner, which the views of run h4 no longer do (Hand-off views)
-     - h3, f10, h4
+       corner, and those of layout r9 read every port within the bounds
+       (Hand-off views).
+     - h3, h6
