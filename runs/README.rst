@@ -667,6 +667,18 @@ global route after placement. Area is placed standard cells, macros apart.
      -
      -
      - f14_release_2.2.rst
+   * - f15
+     - release 2.2 at 27fde75
+     - make -j3 signoff from a clean checkout: layout r9 rebuilt (final DEF
+       equal), views written and read, every own check passed, full
+       sign-off SIGNOFF PASS, record 26 of 26; 37 minutes, exit 0
+     - +0.296 (sign-off)
+     - 0
+     - +0.088 (fast)
+     -
+     - 0
+     - 1.808
+     - f14_release_2.2.rst
 
 Pictures of run p3: placement.png (the placed design), placement_density.png
 and lane_band_density.png (placement density over the whole L and over the

@@ -193,3 +193,23 @@ RTL, and every check passed. Its mutant check caught 26 of 30 (18 of 20 in
 control) and noted that nothing fails under the pending row. The commits
 after 302fd2d change documents, records and the text of signoff/pending
 only.
+
+Run f15: make signoff from a clean checkout
+-------------------------------------------
+
+``make -j3 signoff`` in a fresh clone of commit 27fde75 with no build
+folder, THREADS 4, from 09:38 UTC: exit 0 in 2,192 s (37 minutes). It laid
+out release 2.2 with the same final DEF as layout r9 (``1670ba58dbca...``),
+wrote and read every view (comparison passed, 34 rows in func and in
+shift), passed every own check, the final netlist's proof against the RTL
+among them, and drew the IR map (0.893% at 1.25 times full load). Its
+sign-off ended:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 318 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS bmr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The clone has no locked limits beside it, so its lock check had nothing to
+compare; in the working checkout run f14's lock check passed.

@@ -50,7 +50,9 @@ by the Makefile, and run at commit 40311ef (section Release 2.1).
 Release 2.2, layout r9 (final DEF 1670ba58dbca...), signed by run f14
 (`signoff run signoff/bmr.toml --record` at commit 0210f2e, version 1.6d,
 28 minutes): `SIGNOFF PASS bmr: 29 passed; not applicable: frozen,
-rebuilt, levels, faults, record`. The own checks are those of run o7 on
+rebuilt, levels, faults, record`. Run f15 rebuilt it from a clean checkout
+of commit 27fde75 with `make signoff` and signed it again with the same
+verdict and every recorded figure equal. The own checks are those of run o7 on
 the same layout and the hand-off that of run h6 (runs/f14_release_2.2.rst).
 
 | Target | Limit | Result | Source |
@@ -519,9 +521,10 @@ as CI runs it (`env -i` with an empty HOME, `.ci/run`), passed in 2,014 s
 
 `make signoff` builds the layout from synthesis, writes and reads the
 hand-off views, draws the pictures, runs the own checks and the full
-sign-off, and draws the IR map, for release 2.2. For release 2.2 the sign-off alone took 28 minutes (run f14) and the
-hand-off with its reading and the IR map 8 minutes (run h6), on layout r9
-built in the working checkout. For release
+sign-off, and draws the IR map, for release 2.2. Run f15, `make -j3 signoff` from a clean checkout of commit 27fde75, took
+37 minutes (2,192 s), THREADS 4, exit 0: it rebuilt layout r9 with the same
+final DEF, and its sign-off ended `SIGNOFF PASS` with every recorded figure
+equal to run f14's (record 26 of 26). For release
 2.1 it took 69 minutes from a clean checkout of commit dd8903d (run f13),
 and for release 2.0 94 minutes from a clean checkout of commit 90a1873
 (run f10).
